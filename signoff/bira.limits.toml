@@ -91,3 +91,9 @@ min = 1.0
 figure = "search_lane_fill"
 value = "bench_candidates_per_cycle / bench_lanes"
 min = 0.95
+
+# Outline fixed at RTL freeze: 56% starting utilization, sides 1.5:1
+# (die 150.336 x 224.640 um)
+[[goal]]
+figure = "die_area_um2"
+max = 33772
