@@ -1,17 +1,16 @@
-// Gate-level scan shift through every chain, lengths from the netlist trace
+// Gate-level scan shift through every chain, lengths and inversions from the netlist trace
 `timescale 1ns/1ps
 module scan_shift_tb;
   `include "chains.svh"
 
   localparam int CHAINS = 16;
   localparam int CLK_CHAINS = 15;
-  localparam int MARGIN = 64;
-
-  localparam int CYCLES = LONGEST_CHAIN + MARGIN;
+  localparam int TAIL = 8;
+  localparam int MOST_CYCLES = 2 * LONGEST_CHAIN + TAIL;
 
   logic clk = 0;
   logic pclk = 0;
-  logic [15:0] scan_in = 0;
+  logic [15:0] scan_in;
   wire [15:0] scan_out;
   wire fail_ready;
   wire fuse_valid;
@@ -41,8 +40,32 @@ module scan_shift_tb;
     forever #5 pclk = ~pclk;
   end
 
+  // Chains to shift in this run (+chains=HEX, all by default). The others are held
+  // at X, so that any path from them into a shifted chain shows as a mismatch.
+  logic [15:0] selected;
+  int clk_cycles;
+  int pclk_cycles;
+
+  initial begin
+    if (!$value$plusargs("chains=%h", selected))
+      selected = 16'hffff;
+    scan_in = 'x;
+  end
+
+  // A chain of length L shifts at least 2L + TAIL cycles. Its first L outputs are
+  // the unknown starting state, and the rest are the first L + TAIL bits shifted
+  // in, so every flop is loaded and unloaded with compared data.
+  function automatic int cycles_needed(int first, int last);
+    int cycles = 0;
+    for (int chain = first; chain <= last; chain++)
+      if (2 * chain_length(chain) + TAIL > cycles)
+        cycles = 2 * chain_length(chain) + TAIL;
+    return cycles;
+  endfunction
+
   // pattern memory and results
-  logic pattern [CHAINS][CYCLES];
+  logic pattern [CHAINS][MOST_CYCLES];
+  int shifted [CHAINS];
   int compared [CHAINS];
   int mismatches [CHAINS];
   int first_mismatch [CHAINS];
@@ -57,25 +80,29 @@ module scan_shift_tb;
 
   initial begin
     logic [31:0] state;
+    clk_cycles = cycles_needed(0, CLK_CHAINS - 1);
+    pclk_cycles = cycles_needed(CLK_CHAINS, CHAINS - 1);
     for (int chain = 0; chain < CHAINS; chain++) begin
       state = 32'h1357_9bdf + 32'h9e37_79b9 * (chain + 1);
-      for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      for (int cycle = 0; cycle < MOST_CYCLES; cycle++) begin
         state = xorshift(state);
         pattern[chain][cycle] = state[16];
       end
+      shifted[chain] = 0;
       compared[chain] = 0;
       mismatches[chain] = 0;
       first_mismatch[chain] = -1;
     end
   end
 
-  // Every stage inverts, so scan_out at cycle n is the input of cycle n - L
-  // inverted L times. The output is sampled and the next bit driven at each
-  // falling edge of the chain's clock.
+  // The output is sampled and the next bit driven at each falling edge of the
+  // chain's clock. The bit driven at cycle n - L comes out at cycle n, inverted
+  // when the chain has an odd count of inverting stages.
   task automatic step(int chain, int cycle);
     int length = chain_length(chain);
+    logic expected;
     if (length > 0 && cycle >= length) begin
-      logic expected = pattern[chain][cycle - length] ^ length[0];
+      expected = pattern[chain][cycle - length] ^ chain_inverting(chain);
       compared[chain]++;
       if (scan_out[chain] !== expected) begin
         mismatches[chain]++;
@@ -84,21 +111,27 @@ module scan_shift_tb;
       end
     end
     scan_in[chain] = pattern[chain][cycle];
+    shifted[chain]++;
   endtask
 
+  // both loops start once the cycle counts are set
   initial begin
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    #1;
+    for (int cycle = 0; cycle < clk_cycles; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CLK_CHAINS; chain++)
-        step(chain, cycle);
+        if (selected[chain])
+          step(chain, cycle);
     end
     finished[0] = 1;
   end
 
   initial begin
-    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+    #1;
+    for (int cycle = 0; cycle < pclk_cycles; cycle++) begin
       @(negedge pclk);
-      step(CHAINS - 1, cycle);
+      if (selected[CHAINS - 1])
+        step(CHAINS - 1, cycle);
     end
     finished[1] = 1;
   end
@@ -106,25 +139,29 @@ module scan_shift_tb;
   // report
   initial begin
     int failed;
+    int length;
     string clock;
     wait (finished == 2'b11);
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      if (!selected[chain])
+        continue;
       clock = chain < CLK_CHAINS ? "clk " : "pclk";
-      if (chain_length(chain) == 0 || compared[chain] < MARGIN || mismatches[chain] != 0)
+      length = chain_length(chain);
+      if (length == 0 || compared[chain] != shifted[chain] - length || compared[chain] < length + TAIL
+          || mismatches[chain] != 0)
         failed++;
       if (mismatches[chain] != 0)
-        $display("chain %2d %s length %4d compared %4d mismatches %4d first at cycle %0d", chain, clock,
-                 chain_length(chain), compared[chain], mismatches[chain], first_mismatch[chain]);
+        $display("chain %2d %s length %4d shifted %4d compared %4d mismatches %4d first at cycle %0d", chain, clock,
+                 length, shifted[chain], compared[chain], mismatches[chain], first_mismatch[chain]);
       else
-        $display("chain %2d %s length %4d compared %4d mismatches %4d", chain, clock,
-                 chain_length(chain), compared[chain], mismatches[chain]);
+        $display("chain %2d %s length %4d shifted %4d compared %4d mismatches %4d", chain, clock,
+                 length, shifted[chain], compared[chain], mismatches[chain]);
     end
-    $display("shift %0d cycles on each clock", CYCLES);
     if (failed == 0)
       $display("SCAN SHIFT PASS");
     else
-      $display("SCAN SHIFT FAIL (%0d of %0d chains)", failed, CHAINS);
+      $display("SCAN SHIFT FAIL (%0d of %0d chains)", failed, $countones(selected));
     $finish;
   end
 endmodule
