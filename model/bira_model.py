@@ -1,5 +1,6 @@
 """Repair result of one pair: analyze(records, sr, sc, limit, pair).words gives its fuse words in order.
-check_cover(records, sr, sc, words, pair) lists the faults of a repair, and estimate_cycles(result) the search effort."""
+check_cover(records, sr, sc, words, pair) lists the faults of a repair, estimate_cycles(result) the search effort,
+and candidate_range(result) the bounds that the search tree puts on SEARCH_CANDIDATES."""
 
 from dataclasses import dataclass, field
 
@@ -324,6 +325,61 @@ def estimate_cycles(result, cycle_limit=1 << 20):
                              result.spare_rows_left, result.spare_columns_left, LEVEL_ROWS,
                              node_limit=cycle_limit * LANES)
     return -(-nodes // LANES), -(-first // LANES)
+
+
+def candidate_range(result, node_cap=400000):
+    """Fewest and most candidates that the lanes can test on a pair's matrix, or None past node_cap.
+
+    The tree is the plan's: rows are decided LEVEL_ROWS at a time in groups of
+    fixed place, from the group of the highest row line down to group 0, so the
+    root decides n mod LEVEL_ROWS rows (or LEVEL_ROWS) and every expansion has
+    2**LEVEL_ROWS children. Each node is a candidate. A node is expanded unless
+    its chosen rows cost more than the spares left, its partial column need
+    costs more than the columns left, or its bound is above the best cost so
+    far. The best cost found never drops below the optimum, so the fewest
+    candidates come from cutting every node whose bound is above the optimum,
+    and the most from cutting none of them. Without a cover, or when no node
+    that fits has its bound above the optimum, both are the same.
+    """
+    matrix = result.matrix
+    count = len(matrix)
+    if not count:
+        return None
+    rows_left = result.spare_rows_left
+    columns_left = result.spare_columns_left
+    best, _, _ = search(matrix, result.row_costs, result.column_pairs, rows_left, columns_left, packing=True)
+    optimum = best[0] if best else None
+    root = (count - 1) // LEVEL_ROWS
+    totals = [0, 0]
+
+    def issue(group, first, width, chosen_cost, need, cut):
+        # The children of one expansion, at rows first .. first + width - 1
+        totals[cut] += 1 << width
+        if totals[cut] > node_cap:
+            raise NodeLimit
+        if group == 0:
+            return
+        for choice in range(1 << width):
+            cost = chosen_cost
+            partial = need
+            for k in range(width):
+                if choice >> k & 1:
+                    cost += result.row_costs[first + k]
+                else:
+                    partial |= matrix[first + k]
+            partial_cost = column_cost(partial, result.column_pairs)
+            if cost > rows_left or partial_cost > columns_left:
+                continue
+            if cut and optimum is not None and cost + partial_cost > optimum:
+                continue
+            issue(group - 1, first - LEVEL_ROWS, LEVEL_ROWS, cost, partial, cut)
+
+    try:
+        for cut in (0, 1):
+            issue(root, LEVEL_ROWS * root, count - LEVEL_ROWS * root, 0, 0, cut)
+    except NodeLimit:
+        return None
+    return totals[1], totals[0]
 
 
 # Spare assignment

@@ -8,6 +8,7 @@ import random
 import sys
 
 import bira_model as model
+import search_cycles
 from bira_model import mask_of
 
 KIND_END = 0
@@ -15,6 +16,7 @@ KIND_RECORD = 1
 KIND_CONFIG = 2
 KIND_WORD = 3
 KIND_LIMITED = 4
+KIND_SEARCH = 5
 
 MAX_ENTRIES = 65536
 ESTIMATE_CAP = 100000
@@ -94,6 +96,19 @@ class Case:
             raise ValueError(f"{self.name}: pair {pair:04x} gave code {result.code}, expected {expect}")
         for word in words:
             self.entries.append((KIND_WORD << 316) | word)
+
+        # Search counters: the cycle model's figures, and the spec's bounds on a search that ran to its end
+        counts = search_cycles.search_counts(result, self.limit)
+        if counts is not None:
+            if counts.stopped and not limited and result.code in (model.REPAIRED, model.NO_COVER):
+                raise ValueError(f"{self.name}: pair {pair:04x} stops at its limit, but its words are exact")
+            low, high = 0, (1 << 32) - 1
+            span = model.candidate_range(result)
+            if span is not None and not counts.stopped:
+                low, high = span
+                assert low <= counts.candidates <= high
+            self.entries.append((KIND_SEARCH << 316) | (high << 96) | (low << 64) | (counts.cycles << 32)
+                                | counts.candidates)
 
         self.pairs += 1
         self.records += len(records)
@@ -540,6 +555,10 @@ def case_unrepairable():
     case.configure(3, 1)
     case.send(rows_of({2: [5], 3: [5], 40: [9], 41: [9], 60: [13], 61: [13]}), expect=3)
 
+    # Sixteen single fails, so the root decides one row and no cover bounds the tree
+    case.configure(3, 7)
+    case.send(rows_of({10 * k: [7 * k + 1] for k in range(16)}), expect=3)
+
     # Enough unrepairable pairs to carry the count in PAIRS past 16 and 32
     rng = case.rng
     for index in range(26):
@@ -759,7 +778,19 @@ def case_workload():
     return case
 
 
-CASES = [case_smoke, case_random, case_shorts, case_unrepairable, case_ties, case_review, case_limit, case_workload]
+def case_smoke_miscounted():
+    """The smoke case with two wrong search entries, on which the bench must fail: the second search's
+    bounds start above its candidate count, and the last search is given one cycle more."""
+    case = case_smoke()
+    case.name = "smoke_miscounted"
+    searches = [position for position, entry in enumerate(case.entries) if entry >> 316 == KIND_SEARCH]
+    case.entries[searches[1]] += 1 << 64 | 1 << 96
+    case.entries[searches[-1]] += 1 << 32
+    return case
+
+
+CASES = [case_smoke, case_random, case_shorts, case_unrepairable, case_ties, case_review, case_limit, case_workload,
+         case_smoke_miscounted]
 
 
 def main():
@@ -770,7 +801,7 @@ def main():
     out = pathlib.Path(arguments.out)
 
     stale = []
-    print(f"{'case':14} {'pairs':>5} {'records':>7} {'cycles':>7} {'limited':>7}  codes 0-5")
+    print(f"{'case':16} {'pairs':>5} {'records':>7} {'cycles':>7} {'limited':>7}  codes 0-5")
     for build in CASES:
         case = build()
         path = out / f"{case.name}.hex"
@@ -781,7 +812,7 @@ def main():
         else:
             out.mkdir(parents=True, exist_ok=True)
             path.write_text(text)
-        print(f"{case.name:14} {case.pairs:5} {case.records:7} {case.cycles:7} {case.limited:7}  {case.codes}")
+        print(f"{case.name:16} {case.pairs:5} {case.records:7} {case.cycles:7} {case.limited:7}  {case.codes}")
     if stale:
         print("stale: " + " ".join(stale))
         return 1

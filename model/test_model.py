@@ -5,6 +5,7 @@ import random
 import pytest
 
 import bira_model as model
+import search_cycles
 from bira_model import analyze, check_cover, mask_of
 
 PAIR = 0x1234
@@ -217,3 +218,59 @@ def test_full_matrix_is_fast():
     assert len(result.matrix) == 32
     assert result.code == 0 and result.rows_used == 8 and result.columns_used == 3
     assert result.search_nodes < 10000
+
+
+# Search counters
+
+def matrix_result(cells, sr, sc):
+    result = analyze(records(cells), sr, sc, 0, PAIR)
+    assert result.matrix
+    return result
+
+
+def test_root_slot_alone():
+    # Up to three row lines fit in the root group, so one slot of 2**n nodes is the whole search
+    for count in (1, 2, 3):
+        result = matrix_result({10 * k: [20 + 7 * k] for k in range(count)}, 3, 3)
+        assert model.candidate_range(result) == (1 << count, 1 << count)
+        counts = search_cycles.search_counts(result)
+        assert (counts.cycles, counts.candidates) == (12, 1 << count)
+
+
+def test_four_rows_expand_both_root_nodes():
+    # Row 3 alone at the root; both of its nodes fit, so each is expanded into eight
+    result = matrix_result({10 * k: [20 + 7 * k] for k in range(4)}, 3, 3)
+    assert model.candidate_range(result) == (18, 18)
+    assert search_cycles.search_counts(result).candidates == 18
+
+
+def test_tree_without_cover():
+    result = matrix_result({10 * k: [7 * k + 1] for k in range(16)}, 3, 7)
+    assert result.code == model.NO_COVER
+    low, high = model.candidate_range(result)
+    counts = search_cycles.search_counts(result)
+    assert low == high == counts.candidates and not counts.found
+
+
+def test_limit_stops_at_its_cycle():
+    result = matrix_result({10 * k: [7 * k + 1] for k in range(16)}, 3, 7)
+    for limit in (1, 2, 5, 40):
+        counts = search_cycles.search_counts(result, limit)
+        assert counts.stopped and counts.cycles == limit
+
+
+def test_cycle_model_within_tree_bounds():
+    rng = random.Random(9)
+    for _ in range(60):
+        sr, sc = rng.choice([(2, 2), (3, 3), (4, 4), (5, 5), (3, 7), (8, 3)])
+        cells = {}
+        for _ in range(rng.randint(1, 24)):
+            cells.setdefault(rng.randrange(0, 64), []).append(rng.randrange(0, 64))
+        result = analyze(records(cells), sr, sc, 0, PAIR)
+        if not result.matrix:
+            continue
+        span = model.candidate_range(result)
+        counts = search_cycles.search_counts(result)
+        assert span[0] <= counts.candidates <= span[1]
+        assert counts.found == (result.code == 0)
+        assert counts.candidates <= counts.cycles * model.LANES

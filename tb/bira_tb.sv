@@ -6,6 +6,7 @@ module bira_tb;
   localparam int     MAX_ENTRIES     = 65536;
   localparam longint PCLK_PERIOD_PS  = 10000;
   localparam longint RESET_MINIMUM_PS = 40000;
+  localparam longint STATUS_QUIET_PS  = 300000;
   localparam int     WATCHDOG_CYCLES = 150000;
   localparam int     MAX_ERRORS      = 25;
 
@@ -136,6 +137,15 @@ module bira_tb;
     return offset < 60 || offset > period_ps - 60;
   endfunction
 
+  // Rising pclk edges after from_ps, up to and including to_ps
+  function automatic int pclk_edges_between(longint from_ps, longint to_ps);
+    longint up_to_from;
+    longint up_to_to;
+    up_to_from = from_ps < pclk_first_rise_ps ? 0 : (from_ps - pclk_first_rise_ps) / PCLK_PERIOD_PS + 1;
+    up_to_to = to_ps < pclk_first_rise_ps ? 0 : (to_ps - pclk_first_rise_ps) / PCLK_PERIOD_PS + 1;
+    return int'(up_to_to - up_to_from);
+  endfunction
+
   // Reset pins change well away from every clock edge, so that the synchronizer count is exact
   function automatic bit near_any_edge(longint time_ps);
     return near_edge(time_ps, clk_first_rise_ps, 2 * clk_half_ps)
@@ -168,6 +178,7 @@ module bira_tb;
   pair_t        pairs [$];
   config_t      configs [$];
   logic [31:0]  expected_words [$];
+  search_t      expected_search [int];
   int           case_pairs;
   int           probe_config_columns;
   int           probe_config_row;
@@ -279,6 +290,13 @@ module bira_tb;
           groups_status.push_back(entries[i][31:0]);
           alternatives_left = int'(entries[i][63:32]);
           open_group = alternatives_left > 0;
+        end
+        5: begin
+          if (open_group || pairs.size() == 0 || groups_first.size() != pairs.size() || expected_search.exists(pairs.size() - 1)) begin
+            fail($sformatf("%s entry %0d: search counters outside a pair's words", path, i));
+            finish_run();
+          end
+          expected_search[pairs.size() - 1] = entries[i][127:0];
         end
         default: begin
           fail($sformatf("%s entry %0d: unknown kind %0d", path, i, kind));
@@ -622,10 +640,11 @@ module bira_tb;
   // SEARCH_CYCLES and SEARCH_CANDIDATES of a reported pair against what its status word and LIMIT fix
   function automatic void judge_search(int pair_index, logic [31:0] status, logic [31:0] cycles, logic [31:0] candidates,
                                        longint cycles_available);
-    int    code;
-    int    limit;
-    int    rows_left;
-    string pair_text;
+    int      code;
+    int      limit;
+    int      rows_left;
+    string   pair_text;
+    search_t expected;
 
     code      = status_code(status);
     limit     = int'(configs[pairs[pair_index].config_id].limit);
@@ -656,6 +675,23 @@ module bira_tb;
     if (cycles_available >= 0 && longint'(cycles) >= cycles_available)
       fail($sformatf("%s: SEARCH_CYCLES reads %0d, but only %0d cycles passed from its last record to its status word",
                      pair_text, cycles, cycles_available));
+
+    // A search stopped by its limit or cut by a core reset leaves work in the ring, which the
+    // next search may take up, so only a search after one that ran to its end is judged here
+    if (!expected_search.exists(pair_index))
+      return;
+    if (!ring_clean_before.exists(pair_index) || !ring_clean_before[pair_index]) begin
+      searches_unjudged++;
+      return;
+    end
+    expected = expected_search[pair_index];
+    if (candidates < expected.candidates_low || candidates > expected.candidates_high)
+      fail($sformatf("%s: SEARCH_CANDIDATES reads %0d, but its search tree gives %0d to %0d", pair_text, candidates,
+                     expected.candidates_low, expected.candidates_high));
+    if (cycles != expected.cycles || candidates != expected.candidates)
+      fail($sformatf("%s: SEARCH_CYCLES %0d and SEARCH_CANDIDATES %0d, but the cycle model gives %0d and %0d", pair_text,
+                     cycles, candidates, expected.cycles, expected.candidates));
+    searches_exact++;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -698,6 +734,13 @@ module bira_tb;
   bit          search_known;
   int          status_checks_done;
   int          searches_judged [3];
+  int          searches_exact;
+  int          searches_unjudged;
+  bit          ring_clean;
+  bit          ring_clean_before [int];
+  longint      status_gap_ps;
+  longint      reset_change_ps;
+  int          latency_judged;
   logic [31:0] known_cycles;
   logic [31:0] known_candidates;
   int          pairs_reported_total;
@@ -735,20 +778,27 @@ module bira_tb;
     core_fall_edges = 0;
     core_generation++;
     in_pair = 0;
+    ring_clean = 0;
+    reset_change_ps = now_ps();
   end
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
     core_rise_edges = 0;
+    reset_change_ps = now_ps();
+  end
 
   always @(negedge presetn) begin
+    reset_change_ps = now_ps();
     apb_fall_edges = 0;
     apb_generation++;
     register_config_id = -1;
     apb_check_pending = 1;
   end
 
-  always @(posedge presetn)
+  always @(posedge presetn) begin
     apb_rise_edges = 0;
+    reset_change_ps = now_ps();
+  end
 
   // The pairs that had no status word are lost, and the collector sends them again from their first record
   function automatic void core_reset_entered();
@@ -908,9 +958,13 @@ module bira_tb;
           $display("pair %04h (number %0d) reported at %s: %s", pairs[pair_index].name, pair_index, now_text(), word_text(word));
         judge_pair(pair_index, fuse_words);
         fuse_words.delete();
+        ring_clean_before[pair_index] = ring_clean;
+        if (expected_search.exists(pair_index))
+          ring_clean = status_code(word) == CODE_REPAIRED || status_code(word) == CODE_NO_COVER;
         last_pair_index = pair_index;
         last_search_window = status_offered && last_record_cycle.exists(pair_index)
                            ? status_offer_cycle - last_record_cycle[pair_index] : -1;
+        status_gap_ps   = now_ps() - last_status_ps;
         last_status_ps  = now_ps();
         status_offered  = 0;
         status_examined = 0;
@@ -1018,6 +1072,7 @@ module bira_tb;
   // APB requester
 
   bit     apb_lock;
+  longint apb_sample_ps;
   bit     apb_trace;
   bit     trace;
   longint apb_last_end_ps;
@@ -1077,6 +1132,7 @@ module bira_tb;
     apb_paddr   = address;
     apb_pwdata  = write_data;
     @(posedge pclk);
+    apb_sample_ps = now_ps();
     #1;
     apb_penable = 1'b1;
     waits = 0;
@@ -1257,7 +1313,12 @@ module bira_tb;
     int          pair_index;
     longint      window;
     longint      deadline;
+    longint      status_ps;
+    bit          timed;
+    int          edges;
 
+    status_ps = last_status_ps;
+    timed = status_gap_ps >= STATUS_QUIET_PS && status_ps - reset_change_ps >= STATUS_QUIET_PS && rst_n && presetn;
     repeat (3)
       @(posedge clk);
     core_at_start = core_generation;
@@ -1277,7 +1338,20 @@ module bira_tb;
       if (core_generation != core_at_start || apb_generation != apb_at_start || !rst_n)
         return;
       found = done && !error && data == expected_pairs;
+
+      // The copies take a status word's counters by the fifth pclk edge after the transfer,
+      // and a read sampled at an edge shows what the copies held before it
+      if (timed && done && !error && !found) begin
+        edges = pclk_edges_between(status_ps, apb_sample_ps);
+        if (edges >= 6) begin
+          fail($sformatf("PAIRS still reads %08h, not %08h, in a read sampled at the %0dth pclk edge after the status word was taken",
+                         data, expected_pairs, edges));
+          timed = 0;
+        end
+      end
     end
+    if (timed && found)
+      latency_judged++;
     if (trace && found)
       $display("PAIRS read %08h %0d ns after the status word was taken", data, (now_ps() - last_status_ps) / 1000);
     if (!found) begin
@@ -1837,6 +1911,8 @@ module bira_tb;
   task automatic print_figures();
     $display("counters: %0d status words held while the core registers were read, search counters of %0d pairs without search, %0d stopped by LIMIT, %0d complete",
              status_checks_done, searches_judged[0], searches_judged[1], searches_judged[2]);
+    $display("search counters: %0d searches against the cycle model and the tree's bounds, %0d after a stopped search or a reset not judged; %0d status words timed to the registers",
+             searches_exact, searches_unjudged, latency_judged);
     $display("FIGURE cycles %0d", clock_cycle - start_cycle);
     if (test_name == "workload") begin
       if (beat_cycles_measured == 0)
@@ -1910,6 +1986,13 @@ module bira_tb;
     search_known = 0;
     status_checks_done = 0;
     searches_judged = '{0, 0, 0};
+    searches_exact = 0;
+    searches_unjudged = 0;
+    ring_clean = 0;
+    status_gap_ps = 0;
+    reset_change_ps = 0;
+    latency_judged = 0;
+    apb_sample_ps = 0;
     known_cycles = '0;
     known_candidates = '0;
     pairs_reported_total = 0;

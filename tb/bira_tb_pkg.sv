@@ -41,6 +41,14 @@ package bira_tb_pkg;
     logic [15:0] name;
   } pair_t;
 
+  // Search counters of a pair: exact figures of the cycle model, and the spec's bounds on candidates
+  typedef struct packed {
+    logic [31:0] candidates_high;
+    logic [31:0] candidates_low;
+    logic [31:0] cycles;
+    logic [31:0] candidates;
+  } search_t;
+
   typedef struct packed {
     logic [3:0]  spare_rows;
     logic [3:0]  spare_columns;
