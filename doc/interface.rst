@@ -256,7 +256,7 @@ Every register is 32 bits wide, at a word address (``apb_paddr[1:0]`` is ignored
      - RO
      - [7:0] LANES, the number of evaluation lanes
 
-Registers marked *core* are copies of the core's counters, which the core sends over whenever they change and after ``presetn`` ends. They change when a status word is taken at the fuse port. PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES change together, so values read between two status words belong to one pair. A read of a *core* register while STATUS.CORE_RESET is 1 completes with ``apb_pslverr`` and reads 0. A write to a read-only register or any access to an unmapped offset completes with ``apb_pslverr`` and changes nothing (reads give 0).
+Registers marked *core* are copies of the core's counters, which the core sends over whenever they change and after ``presetn`` ends. They change when a status word is taken at the fuse port. PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES change together, so values read between two status words belong to one pair. When no other status word was taken and no reset pin changed in the 300 ns before, the *core* registers show a status word's pair from the fifth ``pclk`` edge after the word is taken. A read of a *core* register while STATUS.CORE_RESET is 1 completes with ``apb_pslverr`` and reads 0. A write to a read-only register or any access to an unmapped offset completes with ``apb_pslverr`` and changes nothing (reads give 0).
 
 The figure ``candidates_per_cycle`` is SEARCH_CANDIDATES divided by SEARCH_CYCLES, taken over searches of at least 2,000 cycles, and must be at least 0.95 times LANES.
 
