@@ -1,7 +1,7 @@
 Rangiroa-BIRA design plan
 =========================
 
-Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. After test, the MBIST collector streams the faulty rows of one subarray pair at a time into it, and it works out which spare rows and spare columns repair the pair at the lowest cost. The answer leaves as fuse words for the fuse programmer. The block is one flat level, ``bira``, on ASAP7 with the yield-approved restricted cell list, clocked at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It holds about 48,000 cells and eight SRAM macros.
+Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. After test, the MBIST collector streams the faulty rows of one subarray pair at a time into it, and it works out which spare rows and spare columns repair the pair at the lowest cost. The answer leaves as fuse words for the fuse programmer. The block is one flat level, ``bira``, on ASAP7 with the yield-approved restricted cell list, clocked at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It holds about 53,000 logic cells and eight SRAM macros. The plan first counted about 48,000 cells, and the first synthesis with eight search lanes gave 53,051, because only eight lanes reach the lane-fill goal (see Search and Floorplan).
 
 This is the specification of the block. What is visible at the ports, including the exact repair result, is in *Rangiroa-BIRA interface*. Findings against the plan and their fixes are in *Rangiroa-BIRA design review*.
 
