@@ -33,7 +33,7 @@ export NUM_CORES
 
 FORCE:
 
-.PHONY: ci-scan views signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
+.PHONY: ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
 all: place
 
 # Stage input records. Each holds the hashes of a stage's inputs and is
@@ -69,14 +69,14 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/f
 
 $(FLOW_DIR)/synth.inputs: $(ALLOWED) FORCE
 	@test -n "$(RTL_FILES)" || { echo "error: no RTL files (design.json or RTL_FILES)"; exit 1; }
-	$(call record_inputs,$(RTL_FILES) flow/config.mk $(ALLOWED),$(DONT_USE) $(RTL_FILES))
+	$(call record_inputs,$(RTL_FILES) flow/config.mk flow/synth.tcl $(ALLOWED),$(DONT_USE) $(RTL_FILES))
 
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth.inputs
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(LOGS) $(REPORTS)
 	/usr/bin/time -f "stage synth %e s %M kB" -o $(LOGS)/synth.time $(ORFS_MAKE) $(ORFS_NETLIST) > $(LOGS)/synth.log 2>&1 \
 	  || { tail -30 $(LOGS)/synth.log; exit 1; }
-	$(CHECK_CELLS) $(ORFS_NETLIST)
+	$(CHECK_CELLS) --stage synth --report $(REPORTS)/cells_synth.txt $(ORFS_NETLIST)
 	cp $(ORFS_NETLIST) $@
 	cp $(ORFS_WORK)/reports/asap7/bira/base/synth_stat.txt $(REPORTS)/
 	$(PYTHON) scripts/slvt_share.py $@ | tee $(REPORTS)/synth_slvt.txt
@@ -94,7 +94,7 @@ define run_stage
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(2) > $(LOGS)/$(1).log 2>&1 \
 	  || { tail -40 $(LOGS)/$(1).log; rm -f $(3); exit 1; }
 	@cat $(LOGS)/$(1).time
-	$(CHECK_CELLS) $(3)
+	$(CHECK_CELLS) --stage $(1) --report $(REPORTS)/cells_$(1).txt $(3)
 endef
 
 $(FLOW_DIR)/floorplan.inputs: $(SYNTH_NETLIST) FORCE
@@ -175,15 +175,39 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(KLAYOUT_LYT)
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(FLOW_DIR)/6_final.new.gds $@
 
-# hand-off views: Liberty at each corner (one session each), LEF, netlist, SPEF, SDC
+# hand-off views of the final database, one openroad session a step: the layout
+# step writes the LEF, both netlists and the SPEF that the other steps read
 VIEWS := $(BUILD)/views
-views: $(FLOW_DIR)/6_final.gds
-	for corner in slow typical fast; do \
-	  BIRA_VIEW_CORNER=$$corner BIRA_VIEWS=$(VIEWS) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) \
-	    -exit flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_DIR)/6_final.gds $(VIEWS)/bira.gds
-	ls -l $(VIEWS)
+HANDOFF := $(BUILD)/handoff
+VIEW_THREADS ?= 2
+RUN ?=
+
+define view_step
+	@mkdir -p $(VIEWS) $(LOGS)
+	BIRA_VIEW_STEP=$(1) BIRA_VIEWS=$(VIEWS) /usr/bin/time -f "views $(1) %e s %M kB" -o $(LOGS)/views_$(1).time \
+	  $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
+	  || { tail -20 $(LOGS)/views_$(1).log; exit 1; }
+	@cat $(LOGS)/views_$(1).time
+endef
+
+$(VIEWS)/bira_rc0.spef: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/common.tcl
+	$(call view_step,layout)
+$(VIEWS)/bira_%.lib: $(VIEWS)/bira_rc0.spef $(FLOW_SDC) constraints/func.sdc
+	$(call view_step,$*)
+$(VIEWS)/bira_%.sdc: $(VIEWS)/bira_rc0.spef $(FLOW_SDC) constraints/func.sdc constraints/shift.sdc
+	$(call view_step,$*)
+
+VIEW_FILES := $(foreach corner,slow typical fast,$(VIEWS)/bira_$(corner).lib) $(VIEWS)/bira_func.sdc $(VIEWS)/bira_shift.sdc
+
+# the views check, then the hand-off folder with its manifest (RUN=name records the run)
+views: $(VIEW_FILES) $(FLOW_DIR)/6_final.gds
+	$(PYTHON) scripts/check_views.py $(VIEWS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --libs $(LIBS) \
+	  | tee $(VIEWS)/check_views.txt
+	$(PYTHON) scripts/handoff.py --views $(VIEWS) --gds $(FLOW_DIR)/6_final.gds --database $(FLOW_DIR)/6_final.odb \
+	  --record $(FLOW_DIR)/eco.inputs --run "$(RUN)" --out $(HANDOFF)
+
+views-selftest:
+	$(PYTHON) scripts/check_views.py --selftest
 
 tree: $(FLOW_DIR)/5_tree.odb
 cts: $(FLOW_DIR)/5_cts.odb
@@ -237,6 +261,9 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(CHECK_CELLS) $(FLOW_DIR)/6_final.odb || failed="$$failed cells"; \
 	scripts/reset_x.sh > /dev/null || failed="$$failed reset-x"; \
 	scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || failed="$$failed scan-shift"; \
+	$(PYTHON) scripts/clock_report.py $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --quiet \
+	  --out $(REPORTS)/clock_final.txt || failed="$$failed clock-report"; \
+	$(PYTHON) scripts/cell_summary.py --out $(REPORTS)/cells.rst $(REPORTS) || failed="$$failed cell-summary"; \
 	signoff run signoff/bira.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
@@ -252,6 +279,12 @@ vectors-check:
 bench:
 	scripts/run_bench.sh
 
+# the bench's counter checks, seen to fail on vectors with wrong search counters
+bench-selftest: bench
+	! BENCH_ARGS=+case=smoke_miscounted scripts/run_bench.sh smoke
+	grep -q "but its search tree gives" build/bench/smoke.log
+	grep -q "but the cycle model gives" build/bench/smoke.log
+
 reset-x:
 	scripts/reset_x.sh
 
@@ -262,7 +295,7 @@ early-gpl: $(FLOW_DIR)/4_gpl.odb
 	signoff run signoff/bira.toml --early $< --out build/signoff/early-gpl
 
 # the test command of the README, run by CI
-ci: model-test vectors-check check-scripts bench signoff-function reset-x ci-flow early-gpl ci-scan
+ci: model-test vectors-check check-scripts views-selftest bench bench-selftest signoff-function reset-x ci-flow early-gpl ci-scan
 
 # chains as stitched at global placement, and the check's own self-test
 ci-scan: $(FLOW_DIR)/4_gpl.odb
@@ -278,3 +311,22 @@ scan-shift:
 
 scan-shift-selftest:
 	scripts/scan_shift.sh --selftest $(SCAN_DB)
+
+# summary of the cell-list reports of every stage
+.PHONY: cells-summary picture clock-report
+cells-summary:
+	$(PYTHON) scripts/cell_summary.py --out runs/cells.rst $(REPORTS)
+
+# picture of the final database for the README
+PICTURE ?= runs/bira_plan.png
+PICTURE_TITLE ?= bira final database
+picture:
+	@test -f $(FLOW_DIR)/6_final.odb || { echo "error: no final database in $(FLOW_DIR)"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py --plan $(FLOW_DIR)/6_final.odb $(PICTURE) --title "$(PICTURE_TITLE)"
+
+# clock arrival report after the tree, on another database with CLOCK_DB=... (CLOCK_SPEF=... for a routed one)
+CLOCK_DB ?= $(FLOW_DIR)/6_final.odb
+CLOCK_SPEF ?=
+clock-report:
+	$(PYTHON) scripts/clock_report.py $(CLOCK_DB) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+	  --out $(REPORTS)/clock_$(basename $(notdir $(CLOCK_DB))).txt

@@ -21,3 +21,6 @@ export ADDITIONAL_LIBS = $(BIRA_BUILD)/libs/fakeram_256x128.lib $(BIRA_BUILD)/li
 # ABC pass hides structure from the final delay-driven mapping
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# Own synthesis script: the stock one, with register names kept through flop mapping
+export SYNTH_SCRIPT = $(BIRA_ROOT)/flow/synth.tcl
