@@ -15,8 +15,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# M8 and M9 carry no signals, so they are made wide. M8 runs at twice the M7 density
+# with the 1 um spacing of wide metal, and M9 stays just under the 4 um of M9.W.5.
+# Sign-off feeds each bump into a square as wide as the M9 strap under it, and at
+# 1.6 um the spread from that square was three quarters of the drop.
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
+# the offset puts each VDD and VSS bump point on a strap of its own net
+add_pdn_stripe -grid core -layer M9 -width 3.92 -spacing 1.48 -pitch 10.8 -offset 0.9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
