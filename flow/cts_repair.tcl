@@ -16,7 +16,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Legalizing moves cells after repair, so both are repaired once more
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 detailed_placement
 check_placement

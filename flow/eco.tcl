@@ -1,19 +1,20 @@
-# ECO on the routed and filled database: extracted timing at both corners, hold
-# mended by threshold swaps, then the final database, DEF and netlist. The
-# database is never extracted here, since extraction drops the router's patches.
+# ECO on the routed and filled database: hold mended first by threshold swaps, then
+# by buffers with only their own nets rerouted, then the final database, DEF and
+# netlist. Extraction follows the save, since it drops the router's patches.
 
 source flow/clocked.tcl
 load_clocked_stage 6_fill.odb
 
-# The fill stage's extraction; the swaps below change no wire
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/6_fill.spef
 }
 
-# Hold misses are mended without new metal: a cell on the failing path is swapped
-# to a slower threshold flavour of the same footprint (SLVT or LVT to RVT), where
-# its own setup slack allows it. The pins and wires stay where they are, so the
-# extracted parasitics still hold.
+# Hold target of the stage, above zero for the gap to sign-off's timer
+set hold_target [expr {[info exists ::env(BIRA_ECO_HOLD_PS)] ? $::env(BIRA_ECO_HOLD_PS) : 0.0}]
+
+# Threshold swaps: a cell on a failing hold path becomes the slower flavour of the
+# same footprint (SLVT or LVT to RVT), where its own setup slack allows it. Pins and
+# wires stay where they are, so the extracted parasitics still hold.
 proc slower_master {master} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} slower]} { return "" }
@@ -21,44 +22,132 @@ proc slower_master {master} {
   return [expr {$found eq "NULL" ? "" : $found}]
 }
 
-proc swap_for_hold {setup_floor} {
-  set swapped 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+# The failing paths are read in full before any swap, since a swap leaves the
+# timer's path objects stale
+proc swap_for_hold {slack_max setup_floor} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay min -slack_max $slack_max -group_path_count 1000 -endpoint_path_count 1] {
     # from the endpoint back to the launching register; the clock tree stays
+    set outputs {}
     foreach point [lreverse [get_property $path points]] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
-      set launch [regexp {DFF|SDF} [[$inst getMaster] getName]]
+      lappend outputs [list [$inst getName] [get_full_name $pin]]
+      if {[regexp {DFF|SDF} [[$inst getMaster] getName]]} break
+    }
+    lappend paths $outputs
+  }
+
+  set block [ord::get_db_block]
+  set swaps {}
+  foreach outputs $paths {
+    foreach output $outputs {
+      lassign $output inst_name pin_name
+      set inst [$block findInst $inst_name]
       set slower [slower_master [$inst getMaster]]
-      if {$slower ne "" && [get_property $pin slack_max] >= $setup_floor} {
+      if {$slower ne "" && [get_property [get_pins $pin_name] slack_max] >= $setup_floor} {
+        lappend swaps [list $inst [$inst getMaster]]
         $inst swapMaster $slower
-        incr swapped
         break
       }
-      if {$launch} break
     }
   }
-  return $swapped
+  return $swaps
 }
 
-report_worst_slack -max
-report_worst_slack -min
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-
-# a few rounds, since each swap moves the next path's slack
-for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < 0} {incr round} {
-  set swapped [swap_for_hold 40]
-  puts "eco: round $round, $swapped cells swapped to RVT"
-  if {$swapped == 0} break
+proc slacks {label} {
+  puts [format "eco: %s, setup %.1f ps, hold %.1f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
-report_worst_slack -max
-report_worst_slack -min
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+slacks before
+set hold_limit [expr {$hold_target * 1e-12}]
+# A round that leaves setup worse than it found it is taken back whole
+for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_limit} {incr round} {
+  set setup_before [sta::worst_slack_cmd max]
+  set swaps [swap_for_hold $hold_target 40]
+  puts "eco: round $round, [llength $swaps] cells swapped to RVT"
+  if {[llength $swaps] == 0} break
+  sta::delays_invalid
+  set setup_after [sta::worst_slack_cmd max]
+  if {$setup_after < min(0.0, $setup_before)} {
+    foreach swap $swaps { [lindex $swap 0] swapMaster [lindex $swap 1] }
+    puts [format "eco: round %d taken back, setup would fall to %.1f ps" $round [expr {$setup_after * 1e12}]]
+    break
+  }
+}
+slacks "after swaps"
+
+# Buffers for what the swaps leave. Every cell of the routed design is locked, so
+# that only the new buffers are legalized, and the nets whose pins change lose
+# their wires. Incremental global routing gives those nets guides, and the detailed
+# router routes them among the wires that stay.
+set block [ord::get_db_block]
+if {[sta::worst_slack_cmd min] < $hold_limit} {
+  remove_fillers
+  set connections {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  global_route -start_incremental
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $hold_target -max_buffer_percent 1 -skip_pin_swap -skip_gate_cloning
+  set added [expr {[llength [$block getInsts]] - $cells_before}]
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  set rerouted 0
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    set name [$net getName]
+    if {[dict exists $connections $name] && [dict get $connections $name] eq [lsort $pins]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  }
+  puts "eco: $added buffers added, $rerouted nets to route"
+  global_route -end_incremental
+
+  # The router can find no access point on a pin beside a new buffer (DRT-1231),
+  # on a net that was not touched. That net loses its wires too, and the route runs
+  # again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]} break
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set pin [get_pins $pin_name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    puts "eco: no access to $pin_name, so [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement
+}
 
 report_stage final
 save_stage 6_final.odb
 write_def $flow_dir/6_final.def
 write_verilog $flow_dir/6_final.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/6_final.spef
+}
+slacks final

@@ -1,8 +1,7 @@
-# Clock tree: one tree for clk and one for pclk. The SRAM clock pins are taken
-# off the net while the tree is built, since the tree builder would put them on a
-# macro tree of their own, clocked apart from the registers. Each is then driven by
-# a buffer of its own, fed from the same net as the nearest register leaf buffer,
-# so that it sees the registers' latency.
+# Clock tree: one tree for clk and one for pclk, balanced across the clock gates.
+# The SRAM clock pins are taken off the net while the tree is built, since the tree
+# builder would put them on a macro tree of their own, clocked apart from the
+# registers, and each is then hung on the register tree by a buffer of its own.
 
 source flow/clocked.tcl
 load_stage 4_place.odb
@@ -34,8 +33,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
-# A leaf buffer on the free (ungated) part of a tree: its fan-in reaches the port
-# through buffers and inverters only, and its loads are register clock pins
+# A net on the free (ungated) part of a tree reaches the port through buffers and
+# inverters only
 proc reaches_port {net port depth} {
   if {$depth > 30} { return 0 }
   foreach bterm [$net getBTerms] {
@@ -84,6 +83,8 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the same net
+# as the nearest free register leaf buffer, so that it sees the registers' latency
 set leaves [free_leaves clk]
 if {[llength $leaves] == 0} { error "no free leaf buffer found on clk" }
 set core [$block getCoreArea]
@@ -244,6 +245,147 @@ while {$removed} {
   }
 }
 puts "tree: $moved scan inputs restitched"
+
+# Balance of the clk tree. The tree builder puts each clock gate into the trunk at
+# a depth from its own estimate of the gated subtree, which leaves large gated groups
+# early and small ones late by up to 50 ps, and the leaves in the far corner late.
+# Each unit (a clock gate with everything behind it, or a free leaf buffer) that
+# is early gets buffers ahead of its clock input, and one that is late gets faster
+# cells.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc register_clock_pin {inst} {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { return "" }
+  return [$inst findITerm CLK]
+}
+
+# the unit above a register clock pin: its clock gate, else its leaf buffer
+proc balance_unit {iterm} {
+  set net [$iterm getNet]
+  set leaf [driver_of $net]
+  set inst $leaf
+  for {set depth 0} {$depth < 30 && $inst ne ""} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [list $inst [$inst findITerm CLK]] }
+    if {![regexp {^(BUF|INV)} $master]} { return "" }
+    set input [$inst findITerm A]
+    if {[$input getNet] eq "NULL"} { return "" }
+    if {[llength [[$input getNet] getBTerms]] > 0} {
+      return [expr {[[lindex [[$input getNet] getBTerms] 0] getName] eq "clk" ?
+        [list $leaf [$leaf findITerm A]] : ""}]
+    }
+    set inst [driver_of [$input getNet]]
+  }
+  return ""
+}
+
+proc unit_arrivals {} {
+  set units {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [register_clock_pin $inst]
+    if {$pin eq "" || $pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set unit [balance_unit $pin]
+    if {$unit eq ""} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    dict lappend units [lindex $unit 1] $arrival
+  }
+  return $units
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# The target is fixed from the first estimate, high in the spread, so that units are
+# brought to it by delay alone. Taking a late unit's clock from further up the trunk
+# was tried and made it later still, from the longer wire and the upper net's load.
+set_propagated_clock [all_clocks]
+set balance_buffer BUFx2_ASAP7_75t_L
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set buffers 0
+set swapped {}
+set target ""
+for {set round 1} {$round <= 8} {incr round} {
+  # Timing is updated in full, since incremental updates missed the clock network
+  # edits of the round before
+  estimate_parasitics -placement
+  sta::delays_invalid
+  set units [unit_arrivals]
+  set all {}
+  set means {}
+  dict for {pin arrivals} $units {
+    lappend all {*}$arrivals
+    lappend means [mean $arrivals]
+  }
+  if {$target eq ""} { set target [percentile $all 0.9] }
+  set early {}
+  set late {}
+  dict for {pin arrivals} $units {
+    set offset [expr {[mean $arrivals] - $target}]
+    for {set step 0} {$step < 3 && $offset < -8.0} {incr step} {
+      lappend early $pin
+      set offset [expr {$offset + 20.0}]
+    }
+    if {$offset > 8.0 && ![dict exists $swapped $pin]} { lappend late $pin }
+  }
+  puts [format "tree: balance round %d, target %.1f ps, register arrival %.1f to %.1f ps, unit means %.1f to %.1f ps, %d buffers to add, %d late units" \
+    $round $target [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [llength $early] [llength $late]]
+  if {[llength $early] + [llength $late] == 0} break
+
+  # A late clock gate becomes the stronger low-threshold ICGx2, and the leaf buffers
+  # that it drives, or a late leaf buffer itself, the super-low-threshold flavour
+  foreach pin $late {
+    set inst [$pin getInst]
+    set cells [list $inst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      replace_cell [$inst getName] ICGx2_ASAP7_75t_L
+      set cells {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isOutputSignal] && [is_buffer [$load getInst]]} { lappend cells [$load getInst] }
+      }
+    }
+    foreach cell $cells {
+      regsub {_(L|R)$} [[$cell getMaster] getName] _SL faster
+      replace_cell [$cell getName] $faster
+    }
+    dict set swapped $pin 1
+  }
+  estimate_parasitics -placement
+
+  foreach pin $early {
+    set inst [$pin getInst]
+    lassign [$inst getLocation] x y
+    set name "clkbal_$buffers"
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$inst getName]/[[$pin getMTerm] getName]] \
+      -location [list [expr {$x / $microns}] [expr {$y / $microns}]] -buffer_name $name -net_name ${name}_net
+    incr buffers
+  }
+}
+puts "tree: $buffers balance buffers"
+
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+  }
+}
 
 global_connect
 detailed_placement
