@@ -306,8 +306,8 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# The target is fixed from the first estimate, high in the spread, so that units are
-# brought to it by delay alone. Taking a late unit's clock from further up the trunk
+# The target is fixed from the first estimate, near the top of the spread, so that
+# units are brought to it by delay alone. Taking a late unit's clock from further up the trunk
 # was tried and made it later still, from the longer wire and the upper net's load.
 set_propagated_clock [all_clocks]
 set balance_buffer BUFx2_ASAP7_75t_L
@@ -316,10 +316,10 @@ set buffers 0
 set swapped {}
 set target ""
 for {set round 1} {$round <= 8} {incr round} {
-  # Timing is updated in full, since incremental updates missed the clock network
-  # edits of the round before
+  # Each round measures a legal placement: legalizing the tree's buffers alone moved
+  # a gated group's arrival by 25 ps
+  detailed_placement
   estimate_parasitics -placement
-  sta::delays_invalid
   set units [unit_arrivals]
   set all {}
   set means {}
@@ -327,7 +327,7 @@ for {set round 1} {$round <= 8} {incr round} {
     lappend all {*}$arrivals
     lappend means [mean $arrivals]
   }
-  if {$target eq ""} { set target [percentile $all 0.9] }
+  if {$target eq ""} { set target [percentile $all 0.98] }
   set early {}
   set late {}
   dict for {pin arrivals} $units {
