@@ -104,6 +104,16 @@ if {[sta::worst_slack_cmd min] < $hold_limit} {
   set cells_before [llength [$block getInsts]]
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 1 -skip_pin_swap -skip_gate_cloning
   set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+  # A new buffer that abuts a routed cell can leave that cell's pins without an
+  # access point (DRT-1231), so new cells keep a site free on either side
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend new_cells [$inst getName] }
+  }
+  if {[llength $new_cells]} {
+    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -124,7 +134,7 @@ if {[sta::worst_slack_cmd min] < $hold_limit} {
   # again.
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]} break
-    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempt == 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
       error $message
     }
     set pin [get_pins $pin_name]

@@ -97,6 +97,24 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 0 (GRT)
      - not routed
      - 19,773 (68,941 instances)
+   * - cts-6
+     - 2eb96c6
+     - repair after the tree (from place-3), gates balanced by delay to the 90th percentile
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 4,832 hold buffers
+   * - cts-10
+     - 2eb96c6
+     - repair after the tree (from place-3), gates balanced on a legal placement to the 98th percentile, late units on faster cells
+     - +12.2
+     - 0
+     - +16.6 / +10.0
+     - 
+     - not routed
+     - 4,216 hold buffers
 
 Function runs
 -------------
