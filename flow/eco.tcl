@@ -69,11 +69,14 @@ for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_limit} {inc
   set swaps [swap_for_hold $hold_target 40]
   puts "eco: round $round, [llength $swaps] cells swapped to RVT"
   if {[llength $swaps] == 0} break
+  # Timing is updated in full: after a round of swaps by odb the timer's incremental
+  # update read -476 ps of setup on route-2, where a full update read +13.6 ps
   sta::delays_invalid
   set setup_after [sta::worst_slack_cmd max]
   if {$setup_after < min(0.0, $setup_before)} {
     foreach swap $swaps { [lindex $swap 0] swapMaster [lindex $swap 1] }
     puts [format "eco: round %d taken back, setup would fall to %.1f ps" $round [expr {$setup_after * 1e12}]]
+    sta::delays_invalid
     break
   }
 }
