@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock arrival report of a bira database after the clock tree, at the slow corner."""
+"""Clock arrival report of a bira database after the clock tree, at the slow or the fast corner."""
 
 import argparse
 import collections
@@ -34,22 +34,22 @@ class ReportError(Exception):
     pass
 
 
-def run_openroad(database, spef, work):
+def run_openroad(database, spef, work, corner="slow"):
     """Writes the facts of a database with scripts/clock_report.tcl, returns them, the run time and memory."""
     if not database.exists():
         raise ReportError(f"no database {database}")
     if spef is not None and not spef.exists():
         raise ReportError(f"no SPEF {spef}")
     work.mkdir(parents=True, exist_ok=True)
-    facts = work / f"{database.stem}.facts"
-    log = work / f"{database.stem}.log"
+    facts = work / f"{database.stem}_{corner}.facts"
+    log = work / f"{database.stem}_{corner}.log"
     facts.unlink(missing_ok=True)
     env = dict(os.environ)
     env.setdefault("BIRA_LIBS", str(ROOT / "build" / "libs"))
     env.setdefault("BIRA_PLATFORM", "/opt/orfs/flow/platforms/asap7")
     env.setdefault("BIRA_VT", "LVT RVT SLVT")
     env.update(BIRA_FLOW_DIR=str(database.resolve().parent), BIRA_REPORTS=str(work),
-               CLOCK_REPORT_DB=str(database), CLOCK_REPORT_FACTS=str(facts))
+               CLOCK_REPORT_DB=str(database), CLOCK_REPORT_FACTS=str(facts), CLOCK_REPORT_CORNER=corner)
     if spef is not None:
         env["CLOCK_REPORT_SPEF"] = str(spef)
     start = time.monotonic()
@@ -239,7 +239,7 @@ def report(design, usage):
     header = design["header"]
     out.append(f"Clock report of {header['DATABASE']}")
     wires = "" if header["PARASITICS"].startswith("SPEF") else ", clock nets on M5"
-    out.append(f"Corner {header['CORNER']} (SS), parasitics from {header['PARASITICS']}{wires}.")
+    out.append(f"Corner {header['CORNER']} ({ {'slow': 'SS', 'fast': 'FF'}.get(header['CORNER'], '?') }), parasitics from {header['PARASITICS']}{wires}.")
     out.append("Arrival is the clock latency at a pin, midway between its early and late values (5% derates).")
     if usage is not None:
         out.append(f"openroad ran {usage[0]:.0f} s on 2 threads, peak memory {usage[1]:.0f} MB.")
@@ -349,6 +349,7 @@ def main():
     parser.add_argument("--spef", type=Path, help="extracted parasitics of a routed database")
     parser.add_argument("--out", type=Path, help="report file")
     parser.add_argument("--quiet", action="store_true", help="print only the verdict, not the report")
+    parser.add_argument("--corner", choices=["slow", "fast"], default="slow", help="corner of the report")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "clock_report",
                         help="folder for the facts and the openroad log")
     args = parser.parse_args()
@@ -360,7 +361,7 @@ def main():
                 raise ReportError(f"no facts file {args.design}")
             lines, usage = args.design.read_text().splitlines(), None
         else:
-            lines, usage = run_openroad(args.design, args.spef, args.work)
+            lines, usage = run_openroad(args.design, args.spef, args.work, args.corner)
         text = report(build(parse(lines)), usage)
     except ReportError as error:
         print(f"clock_report: FAIL {args.design}:\n{error}")

@@ -1,4 +1,4 @@
-# Clock arrival facts of a database after the tree, at the slow corner, for scripts/clock_report.py
+# Clock arrival facts of a database after the tree, at one corner, for scripts/clock_report.py
 
 source flow/clocked.tcl
 
@@ -6,7 +6,8 @@ set database $::env(CLOCK_REPORT_DB)
 if {![file exists $database]} { error "no database $database" }
 set spef [expr {[info exists ::env(CLOCK_REPORT_SPEF)] ? $::env(CLOCK_REPORT_SPEF) : ""}]
 if {$spef ne "" && ![file exists $spef]} { error "no SPEF $spef" }
-set corner slow
+set corner [expr {[info exists ::env(CLOCK_REPORT_CORNER)] ? $::env(CLOCK_REPORT_CORNER) : "slow"}]
+if {$corner ni {slow fast}} { error "unknown corner $corner" }
 
 # The flow's own loading of a clocked stage, from wherever the database is
 set flow_dir [file dirname [file normalize $database]]
@@ -21,7 +22,7 @@ proc has_global_routes {block} {
   return 0
 }
 
-# Only the slow corner gets the SPEF, since nothing here is timed at the fast one.
+# Only the reported corner gets the SPEF, since nothing here is timed at the other.
 # A name that the SPEF cannot find means that it belongs to another database.
 if {$spef ne ""} {
   utl::teeStringBegin
@@ -64,7 +65,7 @@ proc active_edge {pin} {
   return $edge_name
 }
 
-# Early and late arrival (ps) of each clock at a clock pin, at the slow corner,
+# Early and late arrival (ps) of each clock at a clock pin, at the corner,
 # counted from the clock's source edge. An ideal clock is marked as such.
 proc arrivals {pin edge_name} {
   global corner
