@@ -264,11 +264,12 @@ signoff: $(FLOW_DIR)/6_final.gds
 	$(PYTHON) scripts/clock_report.py $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --quiet \
 	  --out $(REPORTS)/clock_final.txt || failed="$$failed clock-report"; \
 	$(PYTHON) scripts/cell_summary.py --out $(REPORTS)/cells.rst $(REPORTS) || failed="$$failed cell-summary"; \
-	signoff run signoff/bira.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/bira.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-# function and model checks
+# function and model checks; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS ?=
 
 model-test:
 	$(PYTHON) -m pytest -q model

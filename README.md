@@ -52,9 +52,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests and the vector check, the cell-list and floorplan scripts on their test inputs, the testbench in Verilator with assertions on (sign-off's own bench build leaves them out), `signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint audits, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift simulation of the chains as stitched at global placement with its self-test on broken chains.
+It runs the model's tests and the vector check, the project's own check scripts on their test inputs (cell list and its stage reports, floorplan, clock report, hand-off views), the testbench in Verilator with assertions on, and once more on vectors with wrong search counters, which must fail, `signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint audits, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift simulation of the chains as stitched at global placement. The testbench with assertions stays in CI because sign-off's own bench build leaves the assertions out. The scan shift simulation loads and unloads every flop of every chain and models every clock-gate flavour on the list, and its self-test breaks a chain, ties a scan enable low and gives it a clock gate without a model.
 
-`make signoff` builds the whole flow to GDS (each stage saves a database under `build/flow/` and reruns only when its inputs' content changes), then runs the project's own checks on the final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain) and `signoff run signoff/bira.toml` on every check. Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`, `make views`, `make bench`, `make scan-shift`, `make reset-x`.
+`make signoff` builds the whole flow to GDS (each stage saves a database under `build/flow/` and reruns only when its inputs' content changes), then runs the project's own checks on the final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain, the clock report and the summary of the cell-list reports of every stage) and `signoff run signoff/bira.toml` on every check. `make views` writes the hand-off views of the final database, checks them against each other, the plan's pin edges and a flat timing, and collects them with a manifest in `build/handoff/`. Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`, `make bench`, `make scan-shift`, `make reset-x`, `make clock-report CLOCK_DB=...`, `make cells-summary` and `make picture`.
 
 ## Layout of the repository
 
@@ -67,7 +67,7 @@ It runs the model's tests and the vector check, the cell-list and floorplan scri
 | `checks/` | Four-state reset simulation and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | Restricted libraries, cell-list check, SLVT share, floorplan check, scan chain tracer and shift simulation, layout picture |
+| `scripts/` | Restricted libraries, cell-list check and its summary, SLVT share, floorplan check, clock report, scan chain tracer and shift simulation, views check, hand-off folder, layout picture |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run table, run records and sign-off figures |
