@@ -9,8 +9,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/6_fill.spef
 }
 
-# Hold target of the stage, above zero for the gap to sign-off's timer
+# Hold targets (ps): the swaps aim at 0, and buffers go in only below -4 ps, since on
+# route-2 this stage's timer read hold 3.9 ps below sign-off's. Both can be raised
+# to exercise the stage.
 set hold_target [expr {[info exists ::env(BIRA_ECO_HOLD_PS)] ? $::env(BIRA_ECO_HOLD_PS) : 0.0}]
+set buffer_target [expr {[info exists ::env(BIRA_ECO_BUFFER_PS)] ? $::env(BIRA_ECO_BUFFER_PS) : -4.0}]
 
 # Threshold swaps: a cell on a failing hold path becomes the slower flavour of the
 # same footprint (SLVT or LVT to RVT), where its own setup slack allows it. Pins and
@@ -87,7 +90,7 @@ slacks "after swaps"
 # their wires. Incremental global routing gives those nets guides, and the detailed
 # router routes them among the wires that stay.
 set block [ord::get_db_block]
-if {[sta::worst_slack_cmd min] < $hold_limit} {
+if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
   remove_fillers
   set connections {}
   foreach net [$block getNets] {
