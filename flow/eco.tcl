@@ -18,11 +18,62 @@ set buffer_target [expr {[info exists ::env(BIRA_ECO_BUFFER_PS)] ? $::env(BIRA_E
 # Threshold swaps: a cell on a failing hold path becomes the slower flavour of the
 # same footprint (SLVT or LVT to RVT), where its own setup slack allows it. Pins and
 # wires stay where they are, so the extracted parasitics still hold.
+# a master of the restricted list only, which the restricted Liberty holds
+proc listed_master {name} {
+  if {[llength [get_lib_cells -quiet */$name]] == 0} { return "" }
+  set found [[ord::get_db] findMaster $name]
+  return [expr {$found eq "NULL" ? "" : $found}]
+}
+
 proc slower_master {master} {
   set name [$master getName]
   if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} slower]} { return "" }
-  set found [[ord::get_db] findMaster $slower]
-  return [expr {$found eq "NULL" ? "" : $found}]
+  return [listed_master $slower]
+}
+
+proc faster_master {master} {
+  set name [$master getName]
+  if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} faster] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+    return [listed_master $faster]
+  }
+  return ""
+}
+
+# Setup misses are mended the other way: every cell on a failing setup path, the
+# launching register included, becomes the next faster flavour of its footprint
+# where its own hold slack allows it
+proc swap_for_setup {hold_floor} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+    set outputs {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} continue
+      lappend outputs [list [$inst getName] [get_full_name $pin]]
+      if {[regexp {DFF|SDF} [[$inst getMaster] getName]]} break
+    }
+    lappend paths $outputs
+  }
+
+  set block [ord::get_db_block]
+  set swaps {}
+  set done {}
+  foreach outputs $paths {
+    foreach output $outputs {
+      lassign $output inst_name pin_name
+      if {[dict exists $done $inst_name]} continue
+      dict set done $inst_name 1
+      set inst [$block findInst $inst_name]
+      set faster [faster_master [$inst getMaster]]
+      if {$faster ne "" && [get_property [get_pins $pin_name] slack_min] >= $hold_floor} {
+        lappend swaps [list $inst [$inst getMaster]]
+        $inst swapMaster $faster
+      }
+    }
+  }
+  return $swaps
 }
 
 # The failing paths are read in full before any swap, since a swap leaves the
@@ -65,6 +116,14 @@ proc slacks {label} {
 }
 
 slacks before
+
+for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set swaps [swap_for_setup 15.0]
+  sta::delays_invalid
+  puts [format "eco: setup round %d, %d cells swapped to a faster flavour, setup %.1f ps, hold %.1f ps" $round \
+    [llength $swaps] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {[llength $swaps] == 0} break
+}
 set hold_limit [expr {$hold_target * 1e-12}]
 # A round that leaves setup worse than it found it is taken back whole
 for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_limit} {incr round} {
