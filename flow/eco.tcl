@@ -42,9 +42,9 @@ proc faster_master {master} {
 # Setup misses are mended the other way: every cell on a failing setup path, the
 # launching register included, becomes the next faster flavour of its footprint
 # where its own hold slack allows it
-proc swap_for_setup {hold_floor} {
+proc swap_for_setup {slack_max hold_floor} {
   set paths {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 2000 -endpoint_path_count 1] {
     set outputs {}
     foreach point [lreverse [get_property $path points]] {
       set pin [get_property $point pin]
@@ -117,8 +117,11 @@ proc slacks {label} {
 
 slacks before
 
-for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < 0} {incr round} {
-  set swaps [swap_for_setup 15.0]
+# Setup aims at +12 ps, since sign-off's timer read setup 10.3 ps below this stage's
+# on route-2
+set setup_target 12.0
+for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < $setup_target * 1e-12} {incr round} {
+  set swaps [swap_for_setup $setup_target 15.0]
   sta::delays_invalid
   puts [format "eco: setup round %d, %d cells swapped to a faster flavour, setup %.1f ps, hold %.1f ps" $round \
     [llength $swaps] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
