@@ -96,4 +96,6 @@ The pdn stage took 6.8 s and 384 MB on 4 threads. The sign-off ir run took about
 Not checked
 -----------
 
-The kit's deck rules for M6 to M9 and V5 to V8 were run on a stream of the grid alone, made from the pdn stage's database. They found only ``V6.M7.AUX.2`` (32,144) and ``V7.M8.AUX.2`` (174,636, 84,378 on the old grid), which are stock markers, and nothing on M8 or M9 width or spacing or on V8. The whole drc, lvs and routing checks need the design placed and routed again on the new grid, and were not run. The ir check stays failed on its pending row until that row is removed.
+The kit's deck rules for M6 to M9 and V5 to V8 were run on a stream of the grid alone, made from the pdn stage's database. They found only ``V6.M7.AUX.2`` (32,144) and ``V7.M8.AUX.2`` (174,636, 84,378 on the old grid), which are stock markers, and nothing on M8 or M9 width or spacing or on V8. The whole drc, lvs and routing checks needed the design placed and routed again on the new grid.
+
+route-3 was built on this grid from synthesis on, and signoff-3 judged it: ir passed with 0.92% on VDD (6.47 mV at ``clkbuf_sram_u_row_a1_u_macro``) and 1.13% on VSS (7.88 mV at ``clkbuf_sram_u_row_b1_u_macro``), and grid, routing, drc and lvs passed too. The ir row is off the pending list.

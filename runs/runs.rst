@@ -115,6 +115,24 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 
      - not routed
      - 4,216 hold buffers
+   * - synth-2
+     - 2eb96c6
+     - synthesis with nets split and flops named before mapping (commit 394a6bf)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,602 (56,734 cells)
+   * - route-3
+     - 2eb96c6
+     - GDS, the whole flow on a fresh clone (commits ffb0bb9 to f7c7ba3); detailed route 2 h 27 min on 8 threads
+     - +13.3 after the ECO (-52.4 at fill), flow's extraction
+     - 0
+     - +11.2 / -5.2 (flow's extraction)
+     - 0 (GRT)
+     - 0 router markers
+     - 19,923 (64,921 cells placed)
 
 Function runs
 -------------
@@ -138,6 +156,9 @@ Function runs
    * - mutants-3
      - 2eb96c6
      - 27 of 30 caught, 16 of 20 in control, with the counter and register-timing checks of the record mutants-1. Passed
+   * - mutants-4
+     - 2eb96c6
+     - 29 of 30 caught, 19 of 20 in control, with the search counters held to a cycle model and the core registers' update time (runs/mutants-2.rst). Passed
 
 Sign-off runs
 -------------
@@ -169,6 +190,13 @@ Whole ``signoff run signoff/bira.toml`` runs. Slack is sign-off's own, from its 
      - 3.01%
      - 0
      - OPEN: 24 passed, gatesim, equiv, rtl and ir on their pending rows
+   * - signoff-3
+     - route-3, the fresh clone's build (commit f7c7ba3)
+     - +13.3
+     - +0.8
+     - 0.92% VDD, 1.13% VSS
+     - 0
+     - FAIL: 26 passed; electrical (171 pins over the slew limit) and rtl (2,609 registers unpaired) failed with the pending list emptied; both are now on it
 
 RTL freeze
 ----------

@@ -1,48 +1,52 @@
 # Rangiroa-BIRA
 
-Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. The MBIST collector streams the faulty rows of one subarray pair at a time into it, and it sends the fuse programmer the cheapest repair with the pair's spare rows and columns. It is one flat block, `bira`, on ASAP7 with the yield-approved restricted cell list, at 1.0 GHz at SS (0.63 V, 100 C), with eight fakeram macros and 52,487 logic cells.
+Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. The MBIST collector streams the faulty rows of one subarray pair at a time into it, and it sends the fuse programmer the cheapest repair with the pair's spare rows and columns. It is one flat block, `bira`, on ASAP7 with the yield-approved restricted cell list, at 1.0 GHz at SS (0.63 V, 100 C), with eight fakeram macros and 52,487 logic cells. It is not signed off: the last whole sign-off ended with two checks failed (see below).
 
-![Routed block](runs/bira_final.png)
+![Final database](runs/bira_plan.png)
 
-The routed block (150.3 x 224.6 um), drawn with its top-level wiring and the supply mesh. Side A's macros hang from the north edge and side B's from the south edge under the M5 to M9 straps. The dense signal wiring on the right is the fail matrix and the search lanes in the macro-free east part.
+The final database of route-3 (150.3 x 224.6 um), drawn by `make picture`: the eight SRAMs with their pin edges, cell density in 4.3 um tiles, the placement regions of the floorplan and the pins by group. Side A's macros hang from the north edge and side B's from the south edge, the capture, merge and adjacency logic fills the band between them by the fail pins, and the fail matrix and the search lanes take the macro-free east part.
 
 ## Targets
 
-Figures come from the runs named, listed in [runs/runs.rst](runs/runs.rst). The RTL is that of commit `2eb96c6` (the RTL freeze). The sign-off figures come from signoff-2, the whole `signoff run` on the routed database of route-2 (routed with the flow of commit `cbad652`, filled and finished with that of commit `4d00c2f`). That database still has the restitch fault that equivalence found (see Open below), so it is not signed off.
+Figures come from the runs named, listed in [runs/runs.rst](runs/runs.rst). The RTL is that of commit `2eb96c6` (the RTL freeze). The sign-off figures come from signoff-3, the whole `signoff run` and the project's own checks of `make signoff` on route-3, the build of a fresh clone in an empty build folder (flow of commit `f7c7ba3`). Its verdict was SIGNOFF FAIL with 26 checks passed and electrical and rtl failed, both now on the pending list.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, extracted | not negative at 1.0 ns | +3.3 ps | signoff-2 |
-| Hold at SS, TT and FF, `func` and `shift` | not negative | +1.6 ps (FF) | signoff-2 |
-| Clock-pin slew at TT | 60 ps | 44.0 ps | signoff-2 |
-| Port registers' arrival | within 5% of the period or 30 ps of the mean | 36 ps of port skew, passes | signoff-2 |
-| Static IR drop | 2.5% a rail, fed at the 55 um bump grid | 3.01% VDD, 2.99% VSS: **missed** | signoff-2 |
-| Power on the workload | | 54.9 mW (43.8 mW in the macros, 4.5 mW in the clock) | signoff-2 |
-| Routing | signals M2 to M7, M8 and M9 for power, no marker | 0 router markers, 549,244 um of wire | signoff-2 |
-| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-2 |
-| Equivalence, gate simulation | final netlist equal to the synthesized one | 34 registers differ, review run fails: **open** | signoff-2 |
-| SLVT share | at most 35% | 13.1% after synthesis, 7.4% final | synth-1, route-2 |
-| Utilization | 56% at the floorplan | 55.3% at the floorplan, 61.5% final | place-2, route-2 |
-| Outline | 1.5:1 | 150.336 x 224.640 um (1.49:1), 33,771 um² | signoff-2 |
-| Cells | about 48,000, at most 1.5 x 96,000 | 52,487 logic cells, 56,726 synthesized, 64,296 placed | signoff-2 |
-| Fail beats per cycle | 1.0 | 1.0 | signoff-2 |
-| Lane fill (candidates per cycle / LANES) | at least 0.95 | 7.9358 / 8 = 0.992 | signoff-2 |
-| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs, 99.6% lines, 99.0% branches | signoff-2 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | signoff-2 |
-| Scan shift through every chain | every chain shifts | 16 of 16 chains, 0 mismatches | route-2 |
+| Setup at SS, `func`, extracted | not negative at 1.0 ns | +13.3 ps | signoff-3 |
+| Hold at SS, TT and FF, `func` and `shift` | not negative | +0.8 ps (FF) | signoff-3 |
+| Slew, capacitance, fanout | Liberty limits | 171 pins over the 320 ps slew limit at SS (worst 401.7 ps): **missed** | signoff-3 |
+| Clock-pin slew at TT | 60 ps | 49.8 ps | signoff-3 |
+| Port registers' arrival | within 50 ps of the mean | 45 ps at SS | signoff-3 |
+| Static IR drop | 2.5% a rail, fed at the 55 um bump grid | 0.92% VDD, 1.13% VSS | signoff-3 |
+| Power on the workload | | 55.9 mW (43.8 mW in the macros, an estimate, 5.4 mW in the clock) | signoff-3 |
+| Routing | signals M2 to M7, M8 and M9 for power, no marker | 0 router markers, 652,533 um of wire | signoff-3 |
+| DRC, LVS | no class of error beyond a stock block's | both pass | signoff-3 |
+| Equivalence, gate simulation | final netlist equal to the synthesized one, every bench run passes on it | both pass | signoff-3 |
+| Final netlist against the RTL | every register and output shown equal | 2,609 registers unpaired: **open** | signoff-3 |
+| SLVT share | at most 35% | 13.1% after synthesis, 7.9% final | route-3 |
+| Utilization | 56% at the floorplan | 55.8% at the floorplan, 61.9% final | synth-2, signoff-3 |
+| Outline | 1.5:1, at most 33,772 um² | 150.336 x 224.640 um (1.49:1), 33,771 um² | signoff-3 |
+| Cells | at most 1.5 x 96,000 | 52,487 logic cells, 56,726 synthesized, 64,921 placed | signoff-3 |
+| Fail beats per cycle | 1.0 | 1.0 | signoff-3 |
+| Lane fill (candidates per cycle / LANES) | at least 0.95 | 7.9358 / 8 = 0.992 | signoff-3 |
+| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.6% lines, 99.0% branches | signoff-3 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff-3 |
+| Scan shift through every chain | every flop loaded and unloaded | 16 of 16 chains, 11,832 bits compared, 0 mismatches | signoff-3 |
+| Clock-gate groups of `clk` | (plan) balanced | mean arrival spread 30.7 ps at SS, 20.6 ps at FF; skew 104 ps at SS | signoff-3 |
 
 ## What is closed and what is open
 
-Closed: the specification, reference model and full-size RTL of every unit, the self-checking testbench, the restricted cell list with its check at every stage (synthesis through fill and ECO), constraints for `func` and `shift`, and the flow from synthesis to GDS: floorplan, scan, power grid, placement with port buffers, clock tree with the SRAM clocks hung on the register tree, repair after the tree with the SDC read again, global and detailed routing, fill, an ECO stage on the extracted routed design, GDS and the hand-off views (`make views`). In signoff-2 timing, clocks, electrical, crossings, structure, placement, macros, grid, routing, power, DRC, LVS and the goals pass.
+Closed: the specification, reference model and full-size RTL of every unit, the self-checking testbench with the search counters held to a cycle model, the restricted cell list with a report at every stage (runs/cells.rst), constraints for `func` and `shift`, and the flow from synthesis to GDS, which a fresh clone rebuilt in one run (route-3). In signoff-3 timing in both modes at SS, TT and FF, clocks, crossings, structure, equivalence, gate simulation, placement, macros, grid, routing, static IR drop, power, DRC, LVS, mutants and the goals pass. The static drop is down from 3.0% to 1.1% with wide M8 and M9 straps (runs/ir-1.rst). The hand-off views of route-3 pass their own check against a flat timing within 3.3 ps, and are collected with a manifest by `make views`.
 
-RTL freeze: the RTL is frozen at commit `2eb96c6`. The die outline that 56% utilization and sides of 1.5:1 give is 150.336 x 224.640 um (33,771 um²). Any later RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen at commit `2eb96c6`. The die outline that 56% utilization and sides of 1.5:1 give is 150.336 x 224.640 um (33,771 um²), a locked goal. Any later RTL change needs a reason from a report, a review or a failing test.
 
-Open, each in `signoff/pending` with its figure:
+Open, each in `signoff/pending` with its figure where sign-off judges it:
 
-- Equivalence, gate simulation and the RTL check fail on the routed database of route-2. The scan restitch after the clock tree moved a buffer that fed functional loads in the capture match logic. The script is fixed (commit `b3a5776`), and the fixed flow's tree database passes equivalence and reaches global routing with the same slack, but it has not been routed again (routing takes about two hours on 8 threads). The RTL check also cannot pair 2,616 registers by name, because synthesis merged and renamed them.
-- Static IR drop is 3.0% against 2.5%. The plan widens the M9 straps under each bump point, which is not done yet.
-- The ECO stage mends hold by threshold swaps only. Its first form, buffers with incremental rerouting, broke the routed database and was dropped (runs/route-2.rst).
-- The clock-gate groups differ in clock arrival by about 60 ps, which costs hold buffers (runs/cts-1.rst).
+- Slew: 171 pins at SS over the 320 ps limit on route-3's longer wire. The global-route layer adjustment of route-3 pushed long nets up to M4 to M7 but lengthened the wire by 17% and did not shorten detailed routing (2 h 27 min, against 2 h 6 min), so it is a miss (runs/route-3.rst). The next build drops it, lowers the density where the capture logic packs to over 80% by the fail pins, and gives the repair at global routing a slew margin.
+- The rtl check fails on the final netlist (2,609 registers unpaired), although equivalence proves that netlist equal to the synthesized one and the rtl check passes on the synthesized netlist (runs/synth-2.rst). The cause inside the comparison is not found.
+- The ECO stage mends setup and hold by threshold swaps (route-3: setup from -52.4 to +13.3 ps). Its buffer round has not been shown working: its only full trial stopped in detailed routing on a pin without access (DRT-1231). route-3's final database was made with that round left out (`BIRA_ECO_BUFFER_PS=-20`), so a fresh `make gds` at the same commit would run it.
+- The clock tree is balanced by clock-gate group (runs/cts-5.rst), which took the group spread from 78 to 20.5 ps after the tree's repair, but the skew of `clk` registers stays at 93 to 104 ps, inside the capture pipeline's deep gated subtree, and the hold buffers fell only from 5,422 to 4,673.
+- Release 1.0 has not been made, since items are open (runs/release-1.0.rst).
 
 ## Use
 
