@@ -31,8 +31,8 @@ Figures come from the runs named, listed in [runs/runs.rst](runs/runs.rst). The 
 | Lane fill (candidates per cycle / LANES) | at least 0.95 | 7.9358 / 8 = 0.992 | signoff-3 |
 | Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.6% lines, 99.0% branches | signoff-3 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff-3 |
-| Scan shift through every chain | every flop loaded and unloaded | 16 of 16 chains, 11,832 bits compared, 0 mismatches | signoff-3 |
-| Clock-gate groups of `clk` | (plan) balanced | mean arrival spread 30.7 ps at SS, 20.6 ps at FF; skew 104 ps at SS | signoff-3 |
+| Scan shift through every chain | every flop loaded and unloaded | 16 of 16 chains, 11,832 bits compared, 0 mismatches | route-3 (own check) |
+| Clock-gate groups of `clk` | the plan's balanced tree | mean arrival spread 30.7 ps at SS and 20.6 ps at FF, skew 104 ps at SS | route-3 (clock report), signoff-3 (skew) |
 
 ## What is closed and what is open
 
