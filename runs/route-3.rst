@@ -122,7 +122,7 @@ The fill stage's extraction read setup -52.4 ps at SS and hold -5.2 ps at FF on 
 
 so the stage now updates timing in full after every round. It also mends setup now, by moving every cell on a failing path to the next faster flavour of its footprint where its hold slack stays above 15 ps, and aims at +12 ps, the gap to sign-off's timer on route-2 (+13.6 against +3.3 ps). On route-3 one round swapped 51 cells and brought setup to +13.3 ps. Two cells went to RVT for hold, which stayed at -5.2 ps.
 
-Buffers for hold go in below -4 ps. The first ECO run of route-3 found -5.2 ps, inserted 32 buffers and started detailed routing on their 64 nets, and was stopped for the session's time, along with its setup of -52.4 ps that it did not mend. The final database comes from a second run with ``BIRA_ECO_BUFFER_PS=-20``, which leaves the buffer round out, so a fresh ``make gds`` from the same commit would run that round and give another final database. The buffer round's only full trial, on route-2 with the targets raised to 8 ps, inserted 20 buffers and stopped in detailed routing with ``[ERROR DRT-1231] Pin u_matrix.g_row\[22\].data_q\[28\]$_DFF_P_/D does not have access point`` after 21 minutes and 28 GB, with 887 markers at 90% of its first pass. The stage now keeps a free site beside each new buffer and reroutes a net once past such a pin, which has not been run yet. The buffer ECO has therefore not been shown working on this design.
+Buffers for hold go in below -4 ps. The first ECO run of route-3 found -5.2 ps, inserted 32 buffers and started detailed routing on their 64 nets, and was stopped for the session's time, along with its setup of -52.4 ps that it did not mend. The final database comes from a second run with ``BIRA_ECO_BUFFER_PS=-20``, which leaves the buffer round out, so a fresh ``make gds`` from the same commit would run that round and give another final database. The buffer round's only full trial, on route-2 with the targets raised to 8 ps, inserted 20 buffers and stopped in detailed routing with ``[ERROR DRT-1231] Pin u_matrix.g_row\[22\].data_q\[28\]$_DFF_P_/D does not have access point`` after 21 minutes and 28 GB, with 887 markers at 90% of its first pass. The stage now keeps a free site beside each new buffer and reroutes a net once past such a pin. A trial of the stage as committed, with its default targets, on a copy of route-3's filled database mended setup as above, inserted 32 hold buffers, and reached the end of its first detailed-routing pass without DRT-1231, but with 1,239 markers after 35 minutes (450 at 30%, 1,040 at 80%). Where the markers lie was not read. Its second pass was still running when the session ended, so the buffer ECO has not been shown working on this design. The next step is to read the marker report and see whether the markers sit on the 64 nets or on wires that the router took up elsewhere.
 
 signoff-3
 ---------
