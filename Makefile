@@ -9,6 +9,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
 NUM_CORES ?= 8
+# detailed routing runs alone on the machine, pinned at its own count so that it repeats
+ROUTE_CORES ?= 12
 
 BUILD := $(ROOT)/build
 LIBS := $(BUILD)/libs
@@ -87,11 +89,11 @@ synth: $(SYNTH_NETLIST)
 STAGE_TCL := flow/common.tcl
 FLOW_SDC := constraints/flow.sdc constraints/bira_clocks.sdc constraints/bira_ports.sdc constraints/bira_crossings.sdc
 
-# $(1) stage name, $(2) script, $(3) output database
+# $(1) stage name, $(2) script, $(3) output database, $(4) threads if not NUM_CORES
 define run_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	/usr/bin/time -f "stage $(1) %e s %M kB" -o $(LOGS)/$(1).time \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit $(2) > $(LOGS)/$(1).log 2>&1 \
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(4),$(NUM_CORES)) -exit $(2) > $(LOGS)/$(1).log 2>&1 \
 	  || { tail -40 $(LOGS)/$(1).log; rm -f $(3); exit 1; }
 	@cat $(LOGS)/$(1).time
 	$(CHECK_CELLS) --stage $(1) --report $(REPORTS)/cells_$(1).txt $(3)
@@ -143,9 +145,9 @@ $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/grt.inputs
 	$(call run_stage,grt,flow/global_route.tcl,$@)
 
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/6_grt.odb FORCE
-	$(call record_inputs,$(FLOW_DIR)/6_grt.odb flow/detail_route.tcl $(CLOCKED_TCL),)
+	$(call record_inputs,$(FLOW_DIR)/6_grt.odb flow/detail_route.tcl $(CLOCKED_TCL),threads $(ROUTE_CORES))
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.inputs
-	$(call run_stage,route,flow/detail_route.tcl,$@)
+	$(call run_stage,route,flow/detail_route.tcl,$@,$(ROUTE_CORES))
 
 $(FLOW_DIR)/fill.inputs: $(FLOW_DIR)/6_route.odb FORCE
 	$(call record_inputs,$(FLOW_DIR)/6_route.odb flow/fill.tcl $(CLOCKED_TCL),)

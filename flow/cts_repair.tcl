@@ -9,7 +9,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+# 80% of the slew and capacitance limits, for the routed wire (see global_route.tcl)
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 detailed_placement

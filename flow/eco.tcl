@@ -9,11 +9,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/6_fill.spef
 }
 
-# Hold targets (ps): the swaps aim at 0, and buffers go in only below -4 ps, since on
-# route-2 this stage's timer read hold 3.9 ps below sign-off's. Both can be raised
-# to exercise the stage.
+# Hold targets (ps): the swaps aim at 0. This stage's timer reads hold below
+# sign-off's (route-2: 3.9 ps; route-3: -5.2 against +0.8 ps), and the buffer round
+# has not yet routed clean on this design (route-3 record, section ECO), so buffers go
+# in only below -20 ps by default. BIRA_ECO_BUFFER_PS=-4 runs the buffer round at the
+# gap; both can be raised to exercise the stage.
 set hold_target [expr {[info exists ::env(BIRA_ECO_HOLD_PS)] ? $::env(BIRA_ECO_HOLD_PS) : 0.0}]
-set buffer_target [expr {[info exists ::env(BIRA_ECO_BUFFER_PS)] ? $::env(BIRA_ECO_BUFFER_PS) : -4.0}]
+set buffer_target [expr {[info exists ::env(BIRA_ECO_BUFFER_PS)] ? $::env(BIRA_ECO_BUFFER_PS) : -20.0}]
 
 # Threshold swaps: a cell on a failing hold path becomes the slower flavour of the
 # same footprint (SLVT or LVT to RVT), where its own setup slack allows it. Pins and

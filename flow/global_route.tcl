@@ -4,12 +4,9 @@
 source flow/clocked.tcl
 load_clocked_stage 5_cts.odb
 
-# M2 and M3 carry the cells' pin access and most of the wire, and detailed routing
-# spends its time on their end-of-line and spacing markers. Global routing sees less
-# of them, so that long nets climb to M4 to M7. The placer keeps the flat figure.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-M7 0.15
+# Global routing sees the flat adjustment of the parasitic set-up (0.25 on M2 to M7).
+# Route-3's lower capacity on M2 and M3 lengthened the wire by 17% and crowded M4
+# (runs/route-3.rst), so it is not used.
 
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports_dir/congestion.rpt
@@ -19,7 +16,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
-repair_design
+# Routed wire comes out longer than the global routes in the crowded capture region,
+# and sign-off reads slew on the extracted wire: repair to 80% of the limits
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 detailed_placement
