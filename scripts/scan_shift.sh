@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Gate-level scan shift through every chain of a placed or routed database.
+# Gate-level scan shift through every chain of a placed or routed database, and a
+# trace of every scan enable back to scan_en for functional mode.
 #   scripts/scan_shift.sh [DATABASE]              default build/flow/6_final.odb
 #   scripts/scan_shift.sh --selftest [DATABASE]   passes only when broken inputs fail
 # SCAN_WORK moves the work folder, SCAN_JOBS sets the simulations run at once (4).
@@ -142,16 +143,31 @@ check_netlist() {
   echo "SCAN SHIFT PASS"
 }
 
+# Functional mode: every scan flop's enable comes from scan_en through buffers and
+# an even number of inverters, so that with scan_en at 0 each flop takes its D input
+check_enables() {
+  local netlist=$1 log=$2
+  shift 2
+  "$python" scripts/scan_enables.py "$netlist" "$@" > "$log" 2>&1
+}
+
 if [ $selftest -eq 0 ]; then
   start=$SECONDS
   status=0
+  if check_enables "$out/bira.v" "$out/enables.log"; then
+    grep -v "^SCAN ENABLES" "$out/enables.log"
+  else
+    cat "$out/enables.log"
+    status=1
+  fi
   check_netlist "$out/bira.v" "$out/shift" || status=1
   echo "database $database, $((SECONDS - start)) s for trace and simulation"
   exit $status
 fi
 
 # Self-test: chain 3 gets two SI connections swapped, which the trace must
-# catch, and chain 5 a flop with SE tied low, which only the shift can catch.
+# catch, and chain 5 a flop with SE tied low, which only the shift can catch. The
+# enable trace gets its own broken copies at the end.
 selftest_dir=$out/selftest
 rm -rf "$selftest_dir"
 mkdir -p "$selftest_dir"
@@ -199,6 +215,26 @@ if ! trace_netlist "$selftest_dir/listed_gate.v" "$selftest_dir/listed_gate" > /
   echo "selftest: the same case with a listed clock gate does not trace"
   failures=$((failures + 1))
 fi
+
+# The enable trace: one scan flop's SE tied high, and one fed through an extra
+# inverter, must each fail it for that flop alone
+for kind in high inverted; do
+  echo "--- scan enable $kind"
+  check_enables "$out/bira.v" "$selftest_dir/enables_good.log" --break $kind "$selftest_dir/enables_$kind.v" \
+    || { cat "$selftest_dir/enables_good.log"; echo "selftest: the unbroken netlist fails the enable trace"; failures=$((failures + 1)); continue; }
+  flop=$(sed -n 's/^broken copy .*: SE of \(.*\) \(tied high\|inverted\)$/\1/p' "$selftest_dir/enables_good.log")
+  if check_enables "$selftest_dir/enables_$kind.v" "$selftest_dir/enables_$kind.log"; then
+    echo "selftest: the enable trace passed a netlist with one scan enable $kind"
+    failures=$((failures + 1))
+  elif [ "$(grep -c "^error:" "$selftest_dir/enables_$kind.log")" -ne 1 ] \
+      || ! grep -qF "error: scan flop $flop: SE" "$selftest_dir/enables_$kind.log"; then
+    cat "$selftest_dir/enables_$kind.log"
+    echo "selftest: the enable trace failed the $kind netlist, but not for $flop alone"
+    failures=$((failures + 1))
+  else
+    grep "^error:" "$selftest_dir/enables_$kind.log"
+  fi
+done
 
 if [ $failures -eq 0 ]; then
   echo "SCAN SHIFT SELFTEST PASS"
