@@ -3,7 +3,12 @@
 source flow/common.tcl
 load_stage 3_pdn.odb
 
-global_placement -density 0.60 -timing_driven -routability_driven
+# Timing-driven only. The routability mode never reached its congestion target here:
+# on the synthesized netlist of synth-2 it inflated cells over 18 rounds, kept the
+# least congested snapshot, and left 38% more wire (HPWL) and denser bins by the fail
+# pins than plain placement at the same density, and detailed routing then met more
+# markers, not fewer (route-4 record).
+global_placement -density 0.60 -timing_driven
 
 # The density limits of the channels and the matrix region steer only the global
 # placer. The legalizer would take them as hard keep-outs, so they go now.
