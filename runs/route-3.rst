@@ -105,7 +105,7 @@ Detailed routing of route-2 spent most of its time on M2 and M3, where its first
      - 549,244 um
      - 652,533 um
 
-The markers on M2 fell by 9%, but those on M4 went up by 2.5 times and the wire grew by 17%: the long nets that climbed took detours and crowded M4 instead. This adjustment is a miss. What is left to try is lowering the placement density where the capture logic packs to over 80% by the fail pins (runs/bira_plan.png), which the flow's routability-driven placement does not reach by itself.
+The markers on M2 fell by 9%, but those on M4 went up by 2.5 times and the wire grew by 17%: the long nets that climbed took detours and crowded M4 instead. This adjustment is a miss. (Correction from route-4: the wire did not grow because of the adjustment. route-4 routed the same placement with the flat adjustment and had 662,967 um after its first pass; global placement had already left 36% more wire than route-2's, see the route-4 record.) What is left to try is lowering the placement density where the capture logic packs to over 80% by the fail pins (runs/bira_plan.png), which the flow's routability-driven placement does not reach by itself.
 
 The longer wire also cost setup. Global routing's estimate read +7.6 ps, and the fill stage's extraction -52.4 ps on 12 endpoints (TNS -261 ps), where route-2 had gained 8 ps from global routing to its extraction.
 

@@ -133,6 +133,15 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 0 (GRT)
      - 0 router markers
      - 19,923 (64,921 cells placed)
+   * - route-4
+     - 2eb96c6
+     - detailed routing, stopped after 82 min at 8,430 markers (third pass); fresh clone of commit 0c00b43, 12 threads for routing (runs/route-4.rst)
+     - +18.0 at global route
+     - 0
+     - +19.1 / +7.6
+     - 0 (GRT), 800,079 um of global routes
+     - 33,769 markers after the first pass
+     - 19,986 at global route
 
 Function runs
 -------------
