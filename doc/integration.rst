@@ -163,7 +163,7 @@ The Liberty models are written without the input driver and the output loads, so
 Checks skipped or waived
 ------------------------
 
-The block is not signed off. signoff-3 failed two checks, which stand open with their figures: 171 pins over the 320 ps slew limit at SS on long nets of the capture logic, and the RTL comparison of the final netlist (2,609 registers unpaired), although equivalence with the synthesized netlist passes. These are what sign-off and the project's checks leave out or take on a written reason, as the run signoff-3 printed them:
+The figures of these notes come from route-3 and signoff-3 unless a line says otherwise. The block was later signed off on route-5 (signoff-5: SIGNOFF PASS, 28 checks passed), whose main figures the README gives: setup +13.3 ps at SS, hold +1.0 ps at FF, clock-pin slew 40.0 ps at TT, port registers within 25.8 ps of the mean at SS, mean clk arrival 468, 339 and 268 ps at SS, TT and FF, static drop 0.94% VDD and 1.21% VSS, 56.4 mW on the workload. The notes' tables are not yet renewed from route-5. These are what sign-off and the project's checks leave out or take on a written reason, as the run signoff-3 printed them (signoff-5 printed the same, with 68,754 DRC markers in 16 stock rule classes):
 
 - The SRAMs are the platform's fakeram macros, with one typical timing view and no layout. Timing carries 10% of derate either way on their arcs at every corner, power takes 3.0 mW for each 256x128 and 1.6 mW for each 256x64 macro from the specification, and DRC and LVS see each macro as a black box of its LEF pins. Every figure that rests on them is an estimate.
 - Antennas are not judged: the kit has no antenna rules.

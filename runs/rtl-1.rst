@@ -63,3 +63,8 @@ What stands in
 
 - signoff's own equiv check proves the final netlist equal to the synthesized one with ``scan_en`` and ``test_mode`` at 0, and its rtl check passes on the floorplan database, whose netlist is the synthesized one with the floorplan's tie cells.
 - The project's scan check (``scripts/scan_shift.sh``, run by ``make signoff`` and in CI at global placement) now also traces every scan flop's SE pin back through buffers and inverters: each must come from the ``scan_en`` port with an even number of inversions, so that with ``scan_en`` at 0 every scan flop takes D. On route-3's final netlist all 11,694 scan flops and all 145 clock gates take their enable from ``scan_en`` (the longest path 75 buffers and inverters). Its self-test ties one flop's SE high and feeds another through an extra inverter, and the trace fails each for that flop alone.
+
+On route-5
+----------
+
+route-5 was built later from a fresh clone with another placement, so its chains join other neighbours. signoff-5's rtl check on its final netlist passed in full: 11,721 of 11,721 registers' next states, 68 of 68 outputs and 984 of 984 macro inputs proved equal to the RTL (1,047 s). The pending row was therefore taken out. The dependence of the comparison on the scan inputs' wiring, seen on route-3, is still a weakness of the check: a later placement may bring the failure back, and the record above is how to tell it from a fault of the design.

@@ -142,6 +142,15 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 0 (GRT), 800,079 um of global routes
      - 33,769 markers after the first pass
      - 19,986 at global route
+   * - route-5
+     - 2eb96c6
+     - GDS, the whole flow on a fresh clone of commit 093c682; detailed route 1 h 24 min on 12 threads (runs/route-5.rst)
+     - +13.3 after the ECO (-7.6 at fill), flow's extraction
+     - 0
+     - -0.4 / +1.0 (flow's extraction)
+     - 0 (GRT), 667,665 um of global routes
+     - 0 router markers
+     - 19,745 at global route (63,850 cells placed)
 
 Function runs
 -------------
@@ -206,6 +215,13 @@ Whole ``signoff run signoff/bira.toml`` runs. Slack is sign-off's own, from its 
      - 0.92% VDD, 1.13% VSS
      - 0
      - FAIL: 26 passed; electrical (171 pins over the slew limit) and rtl (2,609 registers unpaired) failed with the pending list emptied; both are now on it
+   * - signoff-5
+     - route-5, the fresh clone's build (flow of commit 093c682)
+     - +13.3
+     - +1.0
+     - 0.94% VDD, 1.21% VSS
+     - 0
+     - PASS: 28 passed; the pending rtl row had nothing under it and was removed
 
 RTL freeze
 ----------
