@@ -35,7 +35,7 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz, one eighth of the stack's 8 Gb/s pin rate, and ``pclk`` at 100 MHz. They are asynchronous to each other, and the block needs no phase relation between them. In scan shift both run at 100 MHz from the tester.
 
-The block has its own clock trees. The chip delivers each clock to its pin, and the block's insertion delay counts from there. The table gives the mean arrival at the registers that the port budgets count from, and the spread of register arrival, from the sign-off run signoff-3 (extracted parasitics of route-3):
+The block has its own clock trees. The chip delivers each clock to its pin, and the block's insertion delay counts from there. The table gives the mean arrival at the registers that the port budgets count from, and the spread of register arrival, from the sign-off run signoff-5 (extracted parasitics of route-5):
 
 .. list-table::
    :header-rows: 1
@@ -45,26 +45,26 @@ The block has its own clock trees. The chip delivers each clock to its pin, and 
      - TT (ps)
      - FF (ps)
    * - ``clk``, mean register arrival
-     - 444
-     - 322
-     - 255
+     - 468
+     - 339
+     - 268
    * - ``pclk``, mean register arrival
-     - 112
+     - 111
      - 80
      - 63
    * - ``clk``, skew at the registers
-     - 104
-     - 
-     - 72
+     - 71.6
+     - not read
+     - not read
 
-The clock-gate groups of ``clk`` differ by 30.7 ps in mean arrival at SS and 20.6 ps at FF, and the SRAM clock pins arrive between 22.7 ps before and 29.0 ps after the mean of the registers in their cones at SS (clock report of route-3 on its extracted parasitics). The skew at FF comes from the same report.
+The clock-gate groups of ``clk`` differ by 28.3 ps in mean arrival at SS, and the SRAM clock pins arrive between 37.8 ps before and 4.8 ps after the mean of the registers in their cones at SS (clock report of route-5 on its extracted parasitics, which was run at SS only). The insertion delay is that of a tree on 11,461 registers, 145 clock gates and 2,376 buffers and inverters across a 150 x 225 um die, with the tree's cells in LVT.
 
 Each reset must stay low for at least 40 ns, which is four ``pclk`` cycles and 40 ``clk`` cycles, and may be applied alone or together with the other. A reset of one domain alone behaves at the ports as *Rangiroa-BIRA interface*, Resets, describes: after ``rst_n`` alone, ``fail_ready`` and ``fuse_valid`` are 0 until the core has its configuration again, the APB side keeps answering and reads of *core* registers complete with ``apb_pslverr`` while STATUS.CORE_RESET is 1. After ``presetn`` alone, APB reads return reset values, and the core finishes the pairs that it holds and waits for CONFIG before a new pair. The collector and the fuse programmer must follow the rules of that section after ``rst_n``: the collector sends every pair without a status word again from its first record, and the programmer discards the repair words of a pair whose status word never came.
 
 Port timing
 -----------
 
-Every output comes from a flop, and every input goes into a flop through a few gates. The budgets below are what the chip may use outside the block, counted from the mean clock arrival at the block's registers. The block's own slack is the worst over the ports of the group at SS in ``func`` (sign-off's timing in signoff-3).
+Every output comes from a flop, and every input goes into a flop through a few gates. The budgets below are what the chip may use outside the block, counted from the mean clock arrival at the block's registers. The block's own slack is the worst over the ports of the group at SS in ``func`` (sign-off's timing in signoff-3, on route-3; not yet read from route-5).
 
 .. list-table::
    :header-rows: 1
@@ -94,23 +94,23 @@ The block is one flat level, so sign-off's timing is its flat timing, from extra
 Power
 -----
 
-The block is fed from the base die's power bumps on a 55 um grid, VDD and VSS in a checkerboard, twelve VDD points and eight VSS points on the M9 straps under the bumps. Its own grid runs rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps as wide as the rules allow (M9 3.92 um). The static drop on the workload, with the SRAMs' typical view, was 0.92% on VDD and 1.13% on VSS in signoff-3, against the limit of 2.5% a rail, which belongs to this block alone since it is flat.
+The block is fed from the base die's power bumps on a 55 um grid, VDD and VSS in a checkerboard, twelve VDD points and eight VSS points on the M9 straps under the bumps. Its own grid runs rails on M1 and M2, straps on M5 to M7, and M8 and M9 straps as wide as the rules allow (M9 3.92 um). The static drop on the workload, with the SRAMs' typical view, was 0.94% on VDD and 1.21% on VSS in signoff-5, against the limit of 2.5% a rail, which belongs to this block alone since it is flat. The worst points are the SRAM clock buffers by the north and south edges.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (signoff-3, workload at TT)
+   * - Figure (signoff-5, workload at TT)
      - Value
    * - Total power
-     - 55.9 mW
+     - 56.4 mW
    * - of which the eight SRAMs (typical view, an estimate)
      - 43.8 mW
    * - of which the clock trees
-     - 5.4 mW
+     - 5.9 mW
    * - Leakage
      - 1.2 mW
    * - Current per rail (power at 0.7 V)
-     - 80 mA
+     - 81 mA
 
 Scan
 ----

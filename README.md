@@ -44,7 +44,7 @@ Open, or met only in part:
 
 - Release 1.0: `signoff run --release` on route-5 is recorded in runs/release-1.0.rst, with its verdict.
 - The ECO stage mends setup and hold by threshold swaps (route-5: setup from -7.6 to +13.3 ps). Its buffer round has not been shown working on this design, and by default runs only below -20 ps of hold, so route-5 did not run it (runs/route-3.rst, section ECO).
-- Clock tree aims: skew of `clk` registers 71.6 ps at SS against the aim of 50, group spread 28.3 ps on the extracted database against 20, and 4,161 hold buffers after the tree against route-2's 5,422 (the aim was well under half) (runs/cts-5.rst, runs/route-5.rst).
+- Clock tree aims: skew of `clk` registers 71.6 ps at SS against the aim of 50, group spread 28.3 ps on the extracted database against 20, and 4,161 hold buffers after the tree (4,440 in the final database) against route-2's 5,422 (the aim was well under half) (runs/cts-5.rst, runs/route-5.rst).
 - Detailed routing: route-5's first pass left 23,482 markers, no fewer than route-2's, and half of its 1 h 24 min went on the last four markers (runs/route-5.rst).
 - The rtl check failed on route-3's final netlist and passes on route-5's. Its verdict on route-3 followed the scan inputs' wiring although it holds `scan_en` at 0 (runs/rtl-1.rst); that weakness of the comparison is listed there.
 - The scan enable reaches the deepest scan flops through a chain of up to 74 buffers that placement repair built (runs/route-4.rst).
