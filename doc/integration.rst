@@ -133,7 +133,7 @@ Scan
      - ``pclk``
      - 239
 
-Shift runs at 100 MHz with a 4 ns budget on the scan ports. In ``test_mode`` the resets go straight from the pins to the flops, so the tester holds both released while it shifts. The project's shift simulation loads and unloads every flop of every chain on the final netlist (route-3: 11,832 bits compared, no mismatch).
+Shift runs at 100 MHz with a 4 ns budget on the scan ports. In ``test_mode`` the resets go straight from the pins to the flops, so the tester holds both released while it shifts. The project's shift simulation loads and unloads every flop of every chain on the final netlist (route-5: 11,832 bits compared, no mismatch).
 
 Hand-off views
 --------------
@@ -158,7 +158,7 @@ Hand-off views
    * - ``bira_func.sdc``, ``bira_shift.sdc``
      - Constraints of both modes as read on the final database
 
-The Liberty models are written without the input driver and the output loads, so a top-level timer adds its own, and they include the block's clock latency only when the top propagates its clocks. Their clock-to-output reads up to 3.5 ps earlier than flat timing. ``scripts/check_views.py`` holds every view to the same ports, the LEF to the die and the pin edges above, and each model's arcs to a flat timing of the block within 5 ps. The source SDC in ``constraints/`` sources ``at_mean_arrival`` from the sign-off installation for the port budgets.
+The Liberty models are written without the input driver and the output loads, so a top-level timer adds its own, and they include the block's clock latency only when the top propagates its clocks. Their clock-to-output reads up to 4.1 ps earlier than flat timing (views of route-5, largest at ``fuse_valid``). ``scripts/check_views.py`` holds every view to the same ports, the LEF to the die and the pin edges above, and each model's arcs to a flat timing of the block within 5 ps. The source SDC in ``constraints/`` sources ``at_mean_arrival`` from the sign-off installation for the port budgets.
 
 Checks skipped or waived
 ------------------------
@@ -167,7 +167,7 @@ The figures of these notes come from route-3 and signoff-3 unless a line says ot
 
 - The SRAMs are the platform's fakeram macros, with one typical timing view and no layout. Timing carries 10% of derate either way on their arcs at every corner, power takes 3.0 mW for each 256x128 and 1.6 mW for each 256x64 macro from the specification, and DRC and LVS see each macro as a black box of its LEF pins. Every figure that rests on them is an estimate.
 - Antennas are not judged: the kit has no antenna rules.
-- DRC runs the kit's deck on 74 of the die's 368 windows, and does not judge the 15 rule classes that stock blocks break too (76,651 markers on route-3).
+- DRC runs the kit's deck on 74 of the die's 368 windows, and does not judge the 15 rule classes that stock blocks break too (76,651 markers on route-3, 68,754 in 16 classes on route-5).
 - The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the cells' pins, and extracts no device.
 - Equivalence and the RTL check compare the design with ``scan_en`` and ``test_mode`` at 0. Shift is covered by the project's scan shift simulation, and capture with ``test_mode`` at 1 is not simulated.
 - ``apb_paddr[1:0]`` and ``apb_pwdata[31:24]`` are unread, since the address is word aligned and no register field reaches bit 24.

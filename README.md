@@ -48,7 +48,7 @@ Open, or met only in part:
 - Detailed routing: route-5's first pass left 23,482 markers, no fewer than route-2's, and half of its 1 h 24 min went on the last four markers (runs/route-5.rst).
 - The rtl check failed on route-3's final netlist and passes on route-5's. Its verdict on route-3 followed the scan inputs' wiring although it holds `scan_en` at 0 (runs/rtl-1.rst); that weakness of the comparison is listed there.
 - The scan enable reaches the deepest scan flops through a chain of up to 74 buffers that placement repair built (runs/route-4.rst).
-- The hand-off views (`make views`) and the integration notes (doc/integration.rst) still carry route-3's figures; they are not yet made from route-5.
+- The hand-off views were made from route-5 (`make views RUN=route-5`: 16 files with a manifest, every Liberty model within 4.1 ps of flat timing). The integration notes give route-5's clock and power figures, but their port-slack table is still signoff-3's.
 
 ## Use
 
