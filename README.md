@@ -1,6 +1,10 @@
 # Rangiroa-BIRA
 
-Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. The MBIST collector streams the faulty rows of one subarray pair at a time into it, and it sends the fuse programmer the cheapest repair with the pair's spare rows and columns. It is one flat block, `bira`, on ASAP7 with the yield-approved restricted cell list, at 1.0 GHz at SS (0.63 V, 100 C), with eight fakeram macros and 52,487 logic cells. signoff-5, the whole sign-off of route-5 (a fresh clone's build of the flow of commit `093c682`), ended in SIGNOFF PASS with 28 checks passed and nothing pending.
+Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. The MBIST collector streams the faulty rows of one subarray pair at a time into it, and it sends the fuse programmer the cheapest repair with the pair's spare rows and columns. It is one flat block, `bira`, on ASAP7 with the yield-approved restricted cell list, at 1.0 GHz at SS (0.63 V, 100 C), with eight fakeram macros and 52,487 logic cells. signoff-5, the whole sign-off of route-5 (a fresh clone's build of the flow of commit `093c682`), ended in SIGNOFF PASS with 28 checks passed, and `signoff run --release` on the same database passed too (release 1.0, runs/release-1.0.rst).
+
+| Release | Commit | Database | Verdict | Setup SS | Hold FF | IR drop | Power |
+|---|---|---|---|---|---|---|---|
+| 1.0 | `c9d9862` (flow of `093c682`, RTL of `2eb96c6`) | route-5 | SIGNOFF PASS, release, 29 checks | +13.3 ps | +1.0 ps | 1.21% | 56.4 mW |
 
 ![Final database](runs/bira_plan.png)
 
@@ -42,7 +46,6 @@ RTL freeze: the RTL is frozen at commit `2eb96c6`. The die outline that 56% util
 
 Open, or met only in part:
 
-- Release 1.0: `signoff run --release` on route-5 is recorded in runs/release-1.0.rst, with its verdict.
 - The ECO stage mends setup and hold by threshold swaps (route-5: setup from -7.6 to +13.3 ps). Its buffer round has not been shown working on this design, and by default runs only below -20 ps of hold, so route-5 did not run it (runs/route-3.rst, section ECO).
 - Clock tree aims: skew of `clk` registers 71.6 ps at SS against the aim of 50, group spread 28.3 ps on the extracted database against 20, and 4,161 hold buffers after the tree (4,440 in the final database) against route-2's 5,422 (the aim was well under half) (runs/cts-5.rst, runs/route-5.rst).
 - Detailed routing: route-5's first pass left 23,482 markers, no fewer than route-2's, and half of its 1 h 24 min went on the last four markers (runs/route-5.rst).
