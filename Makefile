@@ -206,7 +206,7 @@ views: $(VIEW_FILES) $(FLOW_DIR)/6_final.gds
 	$(PYTHON) scripts/check_views.py $(VIEWS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --libs $(LIBS) \
 	  | tee $(VIEWS)/check_views.txt
 	$(PYTHON) scripts/handoff.py --views $(VIEWS) --gds $(FLOW_DIR)/6_final.gds --database $(FLOW_DIR)/6_final.odb \
-	  --record $(FLOW_DIR)/eco.inputs --run "$(RUN)" --out $(HANDOFF)
+	  --reports $(REPORTS) --record $(FLOW_DIR)/eco.inputs --run "$(RUN)" --out $(HANDOFF)
 
 views-selftest:
 	$(PYTHON) scripts/check_views.py --selftest

@@ -108,6 +108,55 @@ def test_cell_reports():
     assert not failed, "\n".join(failed)
 
 
+# The hand-off folder is written from a complete set and refused when a stage's
+# cell-list report is missing or holds a cell off the list.
+def test_handoff():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from cell_summary import STAGES
+    from handoff import VIEWS
+    failed = []
+    with tempfile.TemporaryDirectory() as folder:
+        folder = Path(folder)
+        views, reports = folder / "views", folder / "reports"
+        views.mkdir()
+        for _, kind, source, _ in VIEWS:
+            if kind == "views":
+                (views / source).write_text("view\n")
+        (views / "check_views.txt").write_text("check_views: PASS views: 0 failures\n")
+        (folder / "bira.gds").write_text("gds\n")
+        (folder / "bira.odb").write_text("odb\n")
+        for stage in STAGES:
+            code, output = run("check_cells.py", "--allowed", ALLOWED, "--stage", stage,
+                               "--report", reports / f"cells_{stage}.txt", CASES / "netlist_listed_cells.v")
+            if code != 0:
+                failed.append(f"check_cells.py for stage {stage}: exit {code}\n{output}")
+        common = ["--views", views, "--gds", folder / "bira.gds", "--database", folder / "bira.odb", "--reports", reports]
+        results = []
+        code, output = run("handoff.py", *common, "--out", folder / "good")
+        results.append(("complete set", code, output, 0, f"handoff: {len(VIEWS) + len(STAGES) + 1} files"))
+        (reports / "cells_grt.txt").rename(folder / "cells_grt.txt")
+        code, output = run("handoff.py", *common, "--out", folder / "missing")
+        results.append(("grt report missing", code, output, 1, "cells_grt.txt is missing"))
+        (folder / "cells_grt.txt").rename(reports / "cells_grt.txt")
+        run("check_cells.py", "--allowed", ALLOWED, "--stage", "fill", "--report", reports / "cells_fill.txt",
+            CASES / "netlist_banned_cell.v")
+        code, output = run("handoff.py", *common, "--out", folder / "banned")
+        results.append(("fill report with a banned cell", code, output, 1, "the cell-list summary did not pass"))
+        for label, code, output, expected, text in results:
+            if code != expected or text not in output:
+                failed.append(f"handoff.py {label}: exit {code}, expected {expected} with {text!r}\n{output}")
+            else:
+                print(f"ok  handoff.py {label}: exit {code}")
+        manifest = folder / "good" / "manifest.json"
+        if not manifest.exists() or '"reports/cells_eco.txt"' not in manifest.read_text() \
+                or '"bira.odb"' not in manifest.read_text():
+            failed.append("the manifest of the complete set lacks the database or a stage report")
+        for bad in ("missing", "banned"):
+            if (folder / bad).exists():
+                failed.append(f"a hand-off folder was written for the {bad} case")
+    assert not failed, "\n".join(failed)
+
+
 def main():
     global ALLOWED
     parser = argparse.ArgumentParser(description=__doc__)
@@ -116,6 +165,7 @@ def main():
     try:
         test_checks()
         test_cell_reports()
+        test_handoff()
     except AssertionError as error:
         print(f"FAIL {error}")
         sys.exit(1)
