@@ -35,7 +35,7 @@ export NUM_CORES
 
 FORCE:
 
-.PHONY: ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
+.PHONY: pins port-slack ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
 all: place
 
 # Stage input records. Each holds the hashes of a stage's inputs and is
@@ -326,6 +326,23 @@ PICTURE_TITLE ?= bira final database
 picture:
 	@test -f $(FLOW_DIR)/6_final.odb || { echo "error: no final database in $(FLOW_DIR)"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture.py --plan $(FLOW_DIR)/6_final.odb $(PICTURE) --title "$(PICTURE_TITLE)"
+
+# worst slack at each group of ports in func, for the integration notes: one session
+# for each corner, on the final database and its extracted parasitics
+PORT_SLACK := $(foreach corner,SS TT FF,$(REPORTS)/ports_func_$(corner).txt)
+$(REPORTS)/ports_%.txt: $(FLOW_DIR)/6_final.odb flow/port_slack.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(LOGS)
+	BIRA_PORT_MODE=$(word 1,$(subst _, ,$*)) BIRA_PORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  BIRA_PORT_SPEF=$(FLOW_DIR)/6_final.spef BIRA_PORT_OUT=$@.new \
+	  $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/port_slack.tcl > $(LOGS)/ports_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/ports_$*.log; exit 1; }
+	mv $@.new $@
+	@cat $@
+port-slack: $(PORT_SLACK)
+
+# pin list of the abstract by edge, layer and order, committed under runs/ (RUN=name)
+pins: $(VIEWS)/bira.lef
+	$(PYTHON) scripts/pin_table.py $< --run "$(or $(RUN),not named)" --out runs/pins.txt
 
 # clock arrival report after the tree, on another database with CLOCK_DB=... (CLOCK_SPEF=... for a routed one)
 CLOCK_DB ?= $(FLOW_DIR)/6_final.odb

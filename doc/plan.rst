@@ -147,7 +147,7 @@ The pair-level control is a safe Petri net. Its next marking is computed in one 
 
    NP = ((F & (CP ⊙ TIᵀ)) ⊗ TO) | (CP & ¬(F ⊗ TI))
 
-In that form a marked place stays marked only while no condition of its output transitions is true. At a join whose other input place is empty, a bare guard would clear the place although nothing fires, and the token would be lost. We therefore build each condition f as its guard ANDed with the marking of all its input places and with a fixed-priority mask, so that F equals T and the equation stays exact.
+In that form a marked place stays marked only while no condition of its output transitions is true. At a join whose other input place is empty, a bare guard would clear the place although nothing fires, and the token would be lost. Each condition f is therefore built as its guard ANDed with the marking of all its input places and with a fixed-priority mask, so that F equals T and the equation stays exact.
 
 .. list-table:: Places (X is side A or B)
    :header-rows: 1
@@ -276,7 +276,7 @@ Sizes
    * - Outline at 1.5:1
      - about 142 um wide and 213 um high
 
-The first synthesis gave 53,051 logic cells (about 7,990 um² of cell area) with LANES = 8, so the core at 56% is 146.016 x 220.320 um and the die 150.336 x 224.640 um (33,771 um², sides 1.49:1). These figures will be frozen with the RTL. Eight lanes are kept although six would land nearer 48,000 cells, because only eight reach the lane-fill goal (see Search).
+The first synthesis gave 53,051 logic cells (about 7,990 um² of cell area) with LANES = 8, so the core at 56% is 146.016 x 220.320 um and the die 150.336 x 224.640 um (33,771 um², sides 1.49:1). The outline was frozen with the RTL at commit ``2eb96c6``, and the die area is a locked goal. Eight lanes are kept although six would land nearer 48,000 cells, because only eight reach the lane-fill goal (see Search).
 
 Floorplan
 ~~~~~~~~~

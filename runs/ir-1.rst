@@ -6,7 +6,7 @@ signoff-2 read a static drop of 3.01% on VDD and 2.99% on VSS against the limit 
 Where the drop was
 ------------------
 
-We loaded the same database, power, resistances and feed points as sign-off's ir check into our own OpenROAD session, and first checked that it gives signoff-2's figures (21.06 mV on VDD, 20.92 mV on VSS). We then made the layers from M9 down to a given level ideal, one group at a time, and read the worst drop that was left. The difference between two steps is the part of the drop that the group carries. The worst node can move from one step to the next, so the parts belong to the worst drop at each step and not to a single fixed path.
+The same database, power, resistances and feed points as sign-off's ir check were loaded into an OpenROAD session of the project's own, which was first checked to give signoff-2's figures (21.06 mV on VDD, 20.92 mV on VSS). The layers from M9 down to a given level were then made ideal, one group at a time, and the worst drop that was left was read. The difference between two steps is the part of the drop that the group carries. The worst node can move from one step to the next, so the parts belong to the worst drop at each step and not to a single fixed path.
 
 .. list-table:: Part of the worst drop carried by each group of layers (mV)
    :header-rows: 1
@@ -62,7 +62,7 @@ Fix
 
 M8 and M9 carry no signals, so only they were changed. Every M9 strap is now 3.92 um wide, just under the 4 um limit of the deck's M9.W.5, at the old 10.8 um pitch with 1.48 um between the two nets. The offset of 0.9 um puts each VDD and VSS bump point of the sign-off set on a strap of its own net, so each bump now feeds a 3.92 um square. M8 straps are 1.7 um wide at a 5.4 um pitch, twice as dense as before, and keep the 1 um spacing that wide metal needs. The via arrays between M8 and M9 keep their 0.114 um cut pitch. The rails, the stacks and the M5 to M7 straps are unchanged, because together they carry under 3 mV and signals route on M5 to M7.
 
-The judged database holds the cells, clock tree and hold buffers of route-2's final database (``build/flow/6_final.odb``). Its VDD and VSS special wires and pins were removed and the grid was built again by ``flow/pdn.tcl``, and sign-off ran with ``--only ir`` and ``--only grid`` on that folder. Both drops now pass, and the check fails only on its pending row. The signal wiring stayed as routed, so only the supply nets of this database were judged. The same rebuild with the old ``flow/pdn.tcl`` gave 3.01% and 2.99% in our session, like signoff-2. The pdn stage on ``3_scan.odb`` builds the same M7 to M9 shapes as the judged database.
+The judged database holds the cells, clock tree and hold buffers of route-2's final database (``build/flow/6_final.odb``). Its VDD and VSS special wires and pins were removed and the grid was built again by ``flow/pdn.tcl``, and sign-off ran with ``--only ir`` and ``--only grid`` on that folder. Both drops now pass, and the check fails only on its pending row. The signal wiring stayed as routed, so only the supply nets of this database were judged. The same rebuild with the old ``flow/pdn.tcl`` gave 3.01% and 2.99% in that session, like signoff-2. The pdn stage on ``3_scan.odb`` builds the same M7 to M9 shapes as the judged database.
 
 ::
 
@@ -89,7 +89,7 @@ The judged database holds the cells, clock tree and hold buffers of route-2's fi
      - 84,378 / 112,504
      - 174,636 / 568,200
 
-The worst points are still in the channels between the first two macros of each side, at the die's north and south edges, which lie farthest from the bump rows. An M8 grid at a 5.0 um pitch, with a strap of the right net under every bump point, read 0.94% and 1.16% in our session and was not kept.
+The worst points are still in the channels between the first two macros of each side, at the die's north and south edges, which lie farthest from the bump rows. An M8 grid at a 5.0 um pitch, with a strap of the right net under every bump point, read 0.94% and 1.16% in that session and was not kept.
 
 The pdn stage took 6.8 s and 384 MB on 4 threads. The sign-off ir run took about 10 minutes on 3 cores, half of it for the workload's power.
 

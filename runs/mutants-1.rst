@@ -12,7 +12,7 @@ The first mutant run caught 22 of 30 mutants over all modules (the bar is 85%) a
    survivor 20 (all): rtl/bira_capture.sv:312: ... stuck at 0 in the logic of u_capture.last_group
    survivor 30 (all): rtl/bira_capture.sv:400: u_capture.s2_first stuck at 1
 
-Three causes stood out. No run had more than 15 unrepairable pairs, so bit 4 of the unrepairable count in PAIRS was never set. No run used ``test_mode``, in which the resets bypass their synchronizers. And the duplicate check of capture is invisible as long as the collector keeps its rule that a later record of a row contains the earlier fails, because a dropped record then equals the kept one. We specified the drop rule at the ports (interface, Fail stream), implemented it in the model, and added pairs that break the collector's rule on purpose, at table entry 0 and others, with fail counts of 32 and more, differing only in the last failing column, and across the table's wrap-around. The unrepairable case now has 39 unrepairable pairs, and the apb run ends with a section in ``test_mode``.
+Three causes stood out. No run had more than 15 unrepairable pairs, so bit 4 of the unrepairable count in PAIRS was never set. No run used ``test_mode``, in which the resets bypass their synchronizers. And the duplicate check of capture is invisible as long as the collector keeps its rule that a later record of a row contains the earlier fails, because a dropped record then equals the kept one. The drop rule was specified at the ports (interface, Fail stream) and implemented in the model, and pairs were added that break the collector's rule on purpose, at table entry 0 and others, with fail counts of 32 and more, differing only in the last failing column, and across the table's wrap-around. The unrepairable case now has 39 unrepairable pairs, and the apb run ends with a section in ``test_mode``.
 
 mutants-2 caught 27 of 30 and 15 of 20 and passed. The three survivors left are, from reading the RTL, not visible at the ports: a wrong root width only adds root choices that cost spares and never win, lane 2's choice bit 0 is always 0 with eight lanes, and the reset value of a context's idle bit is rewritten before it is read. The first two change only SEARCH_CYCLES and SEARCH_CANDIDATES, for which the specification gives no exact value. One earlier draw, during an edit of the merge, also held a survivor at ``rtl/bira_merge.sv:295``, which the later draw did not contain.
 

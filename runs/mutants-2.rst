@@ -16,7 +16,7 @@ mutants-3 had passed with 27 of 30 mutants caught over all modules and 16 of 20 
 Cause
 -----
 
-We traced each one in the tool's mutated netlist. Five of them change what software reads, and only in SEARCH_CYCLES, SEARCH_CANDIDATES or the time at which the core registers change, none of which the bench held to an exact value.
+Each one was traced in the tool's mutated netlist. Five of them change what software reads, and only in SEARCH_CYCLES, SEARCH_CANDIDATES or the time at which the core registers change, none of which the bench held to an exact value.
 
 - 3 sets the root width of a matrix with exactly 16 row lines to 8 instead of 2, so the root also tries the missing rows 16 and 17 and their subtrees. The cost is always higher than without them, so the repair is unchanged.
 - 25 inverts bit 4 of the next value of ``idle_q`` in every cycle, not only its reset value as mutants-3 read it. Context 4's idle bit then toggles, and the search ends a few cycles early or late with the same candidates.
@@ -29,11 +29,11 @@ We traced each one in the tool's mutated netlist. Five of them change what softw
 Fix
 ---
 
-We added a cycle model of the search to the model (``model/search_cycles.py``). It steps the eight contexts, the lanes and the best register in the order of the search loop in the plan (Search), and gives each pair's exact SEARCH_CYCLES and SEARCH_CANDIDATES. Before the bench used it, it matched the frozen RTL on every pair of the eight cases, read from a trace run. Because it follows the RTL's stage layout, it is a second implementation of the schedule. It holds the counters where they are, but it cannot show that the schedule is a good one.
+A cycle model of the search was added to the model (``model/search_cycles.py``). It steps the eight contexts, the lanes and the best register in the order of the search loop in the plan (Search), and gives each pair's exact SEARCH_CYCLES and SEARCH_CANDIDATES. Before the bench used it, it matched the frozen RTL on every pair of the eight cases, read from a trace run. Because it follows the RTL's stage layout, it is a second implementation of the schedule. It holds the counters where they are, but it cannot show that the schedule is a good one.
 
 The reference model now also gives bounds on SEARCH_CANDIDATES that follow from the plan alone. The tree decides three rows a level from the group of the highest row line down, and a node is cut only for row cost, partial column cost, or a bound above the best cost. The best cost never falls below the optimum, so cutting every node whose bound is above the optimum gives the fewest candidates, and cutting none of them gives the most. Without a cover, or with no such node, both are one number. This holds for 234 of the 283 searches in the vectors. The cycle model's count lies within the bounds on every pair where they could be computed.
 
-The vector files carry both figures as a new entry after each searched pair's words. The bench compares them whenever the search follows one that ran to its end, because the RTL clears neither a search stopped by its limit nor the ring at a core reset, and the contexts only drain while no search runs. We did not see a search take up such left-over work in the runs, and the bench does not rely on that. The first search after power-up, a limit stop or a core reset is left out, which is 36 of 368 searches over the twelve runs. unrepairable also gained a pair of 16 single fails (SR 3, SC 7, code 3), whose tree gives exactly 1,610 candidates.
+The vector files carry both figures as a new entry after each searched pair's words. The bench compares them whenever the search follows one that ran to its end, because the RTL clears neither a search stopped by its limit nor the ring at a core reset, and the contexts only drain while no search runs. No search was seen to take up such left-over work in the runs, and the bench does not rely on that. The first search after power-up, a limit stop or a core reset is left out, which is 36 of 368 searches over the twelve runs. unrepairable also gained a pair of 16 single fails (SR 3, SC 7, code 3), whose tree gives exactly 1,610 candidates.
 
 For 95, the bench now times the register copies. When no other status word was taken and no reset pin changed in the 300 ns before, every read of PAIRS sampled at the sixth ``pclk`` edge after the status word, or later, must show the new pair. In the RTL the request rises three ``clk`` edges after the transfer, and the register block captures it at the third ``pclk`` edge after that, which is edge 3 or 4 counted from the transfer. The fifth edge leaves one edge for a request that changes close to a ``pclk`` edge. A probe build with the bound at the fourth edge also passed all twelve runs. It was not kept. The interface does not yet state this bound (Registers). It needs the sentence "When no other status word was taken and no reset pin changed in the 300 ns before, the *core* registers show a status word's pair from the fifth ``pclk`` edge after the word is taken", and until then this check runs ahead of the specification.
 
@@ -129,7 +129,7 @@ Survivors
 
 4 is equivalent with eight lanes. With LANES = 8 the search decides three rows a level and LEFTOVER is 0, so stage 7 sets ``plan_base`` to 0 for an expansion and for the untested nodes. Only the final slot sets it to ``best_rows_q[2:0]``, and that slot has ``plan_count`` 1. A lane loads its choice only when ``node_valid[lane]`` is set, which needs ``slot_valid_q[lane]``, and ``slot_valid_q[2]`` needs a ``plan_count`` of at least 3. Every load of lane 2 outside reset therefore takes ``slot_base_q + 2 = 2``, whose bit 0 is already 0. The lane's clock gate also loads in reset, but ``valid_q``, ``valid_a_q`` and ``valid_b_q`` are reset and rise only after a load by ``node_valid``, so no verdict is ever formed from a choice loaded in reset. The tool's proof for it stopped at its 20 s limit without an answer.
 
-91 clears bit 2 of the increment of the top byte of the cycle counter, so SEARCH_CYCLES goes wrong only once a search passes 4 x 2^24 = 67,108,864 cycles. A search stopped by LIMIT reads at most 2^24 - 1. The longest search in the vectors takes 19,656 cycles, and the mutant build runs about 60,000 cycles a second, so a search long enough would take about 19 minutes alone, against the 40 s that all runs may take. We have neither looked for a matrix whose search runs that long nor shown that none exists. It stays a survivor of a long counter, which the bar allows for.
+91 clears bit 2 of the increment of the top byte of the cycle counter, so SEARCH_CYCLES goes wrong only once a search passes 4 x 2^24 = 67,108,864 cycles. A search stopped by LIMIT reads at most 2^24 - 1. The longest search in the vectors takes 19,656 cycles, and the mutant build runs about 60,000 cycles a second, so a search long enough would take about 19 minutes alone, against the 40 s that all runs may take. No matrix whose search runs that long has been looked for, and none has been shown not to exist. It stays a survivor of a long counter, which the bar allows for.
 
 Not checked
 -----------

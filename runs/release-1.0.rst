@@ -45,4 +45,6 @@ The hand-off views of the same database (``make views RUN=route-5``) passed thei
 
 Tools: signoff 1.6d, OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, Icarus Verilog 13.0, Verilator 5.046. Time: route-5's stages took 110 minutes of run time from an empty build folder to the final database (detailed routing 84 of them, on 12 threads), signoff-5 about 23 minutes and the release run about 22 minutes on 8 cores.
 
-What the release leaves open is listed in the README: the ECO's buffer round is not shown working, the clock tree's skew and group-spread aims and the hold-buffer aim are not met, detailed routing's first pass is no better than route-2's, and the port-slack table of the integration notes is not yet renewed from route-5.
+What the release leaves open is listed in the README: the ECO's buffer round is not shown working, the clock tree's skew and group-spread aims and the hold-buffer aim are not met, detailed routing's first pass is no better than route-2's, and the port-slack table of the integration notes was not yet renewed from route-5.
+
+After the release, the hand-off folder of the same database was collected again with the routed database and the cell-list reports of every stage, and the integration notes' port-slack, clock and scan tables were renewed from route-5 (runs/handoff-1.rst). The database and its figures are unchanged.

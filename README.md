@@ -36,7 +36,7 @@ Figures come from the runs named, listed in [runs/runs.rst](runs/runs.rst). The 
 | Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.6% lines, 99.0% branches | signoff-5 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff-5 |
 | Scan shift through every chain | every flop loaded and unloaded | 16 of 16 chains, 11,832 bits compared, 0 mismatches; all 11,694 scan enables from `scan_en` | signoff-5 (own check) |
-| Clock tree of `clk` | the plan's balanced tree | insertion 468 ps mean at SS (423 to 495), skew 71.6 ps, clock-gate group spread 28.3 ps | signoff-5 (clock report of the own checks, SS, extracted) |
+| Clock tree of `clk` | the plan's balanced tree | insertion 468 ps mean at SS (423 to 495), skew 71.6 ps, clock-gate group spread 28.3 ps; at FF 268 ps mean, skew 50.5 ps, spread 21.2 ps | signoff-5 (clock report of the own checks, SS, extracted); handoff-1 (FF) |
 
 ## What is closed and what is open
 
@@ -51,7 +51,11 @@ Open, or met only in part:
 - Detailed routing: route-5's first pass left 23,482 markers, no fewer than route-2's, and half of its 1 h 24 min went on the last four markers (runs/route-5.rst).
 - The rtl check failed on route-3's final netlist and passes on route-5's. Its verdict on route-3 followed the scan inputs' wiring although it holds `scan_en` at 0 (runs/rtl-1.rst); that weakness of the comparison is listed there.
 - The scan enable reaches the deepest scan flops through a chain of up to 74 buffers that placement repair built (runs/route-4.rst).
-- The hand-off views were made from route-5 (`make views RUN=route-5`: 16 files with a manifest, every Liberty model within 4.1 ps of flat timing). The integration notes give route-5's clock and power figures, but their port-slack table is still signoff-3's.
+- Hold inside the block is met by +1.0 ps at FF, and 33 endpoints hold less than 6 ps there (runs/handoff-1.rst). A chip that times the block flat with its own clock driver should keep room for hold buffers on the routed database (doc/integration.rst, Port timing).
+- The project's port-slack reading (`flow/port_slack.tcl`) serves `func` only: with `scan_en` held at 1, its timer passes no clock edge through a clock gate and leaves the gated registers untimed, so `shift`'s port figures are sign-off's (runs/handoff-1.rst).
+- Clock skew at TT was not read: the clock report loads the flow's two corners, SS and FF.
+
+The hand-off folder of route-5 (`make views RUN=route-5`) holds the routed database, the GDS, the LEF, Liberty models at SS, TT and FF, both netlists, the SPEF, the SDC of both modes as written and as read, the views check and the cell-list report of each of the twelve stages with their summary: 30 files with a manifest (runs/handoff-1.rst). The integration notes (doc/integration.rst) give route-5's pins, clock figures at SS and FF, port slack in both modes, power, scan and every check skipped or waived.
 
 ## Use
 
@@ -63,7 +67,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests and the vector check, the project's own check scripts on their test inputs (cell list and its stage reports, floorplan, clock report, hand-off views), the testbench in Verilator with assertions on, and once more on vectors with wrong search counters, which must fail, `signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint audits, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift simulation of the chains as stitched at global placement. The testbench with assertions stays in CI because sign-off's own bench build leaves the assertions out. The scan shift simulation loads and unloads every flop of every chain and models every clock-gate flavour on the list, and its self-test breaks a chain, ties a scan enable low and gives it a clock gate without a model. The same script traces every scan flop's enable back to `scan_en` through buffers and an even number of inverters, and its self-test ties one high and inverts another.
 
-`make signoff` builds the whole flow to GDS (each stage saves a database under `build/flow/` and reruns only when its inputs' content changes), then runs the project's own checks on the final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain, the clock report and the summary of the cell-list reports of every stage) and `signoff run signoff/bira.toml` on every check. `make views` writes the hand-off views of the final database, checks them against each other, the plan's pin edges and a flat timing, and collects them with a manifest in `build/handoff/`. Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`, `make bench`, `make scan-shift`, `make reset-x`, `make clock-report CLOCK_DB=...`, `make cells-summary` and `make picture`.
+`make signoff` builds the whole flow to GDS (each stage saves a database under `build/flow/` and reruns only when its inputs' content changes), then runs the project's own checks on the final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain, the clock report and the summary of the cell-list reports of every stage) and `signoff run signoff/bira.toml` on every check. `make views` writes the hand-off views of the final database, checks them against each other, the plan's pin edges and a flat timing, and collects them with the final database and the cell-list reports of every stage, with a manifest, in `build/handoff/`. `make port-slack` reads the block's worst slack at each group of ports in `func` at SS, TT and FF, and `make pins` lists the abstract's pins by edge, layer and order in runs/pins.txt. Other targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`, `make bench`, `make scan-shift`, `make reset-x`, `make clock-report CLOCK_DB=...`, `make cells-summary` and `make picture`.
 
 ## Layout of the repository
 
@@ -76,7 +80,7 @@ It runs the model's tests and the vector check, the project's own check scripts 
 | `checks/` | Four-state reset simulation and scan shift benches |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
-| `scripts/` | Restricted libraries, cell-list check and its summary, SLVT share, floorplan check, clock report, scan chain tracer and shift simulation, views check, hand-off folder, layout picture |
+| `scripts/` | Restricted libraries, cell-list check and its summary, SLVT share, floorplan check, clock report, scan chain tracer and shift simulation, views check, hand-off folder, pin list, layout picture |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run table, run records and sign-off figures |
