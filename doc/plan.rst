@@ -147,7 +147,7 @@ The pair-level control is a safe Petri net. Its next marking is computed in one 
 
    NP = ((F & (CP ⊙ TIᵀ)) ⊗ TO) | (CP & ¬(F ⊗ TI))
 
-In that form a marked place stays marked only while no condition of its output transitions is true. At a join whose other input place is empty, a bare guard would clear the place although nothing fires, and the token would be lost. Each condition f is therefore built as its guard ANDed with the marking of all its input places and with a fixed-priority mask, so that F equals T and the equation stays exact.
+In that form a marked place stays marked only while no condition of its output transitions is true. At a join whose other input place is empty, a bare guard would clear the place although nothing fires, and the token would be lost. We therefore build each condition f as its guard ANDed with the marking of all its input places and with a fixed-priority mask, so that F equals T and the equation stays exact.
 
 .. list-table:: Places (X is side A or B)
    :header-rows: 1
