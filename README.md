@@ -51,7 +51,7 @@ Open, or met only in part:
 - Detailed routing: route-5's first pass left 23,482 markers, no fewer than route-2's, and half of its 1 h 24 min went on the last four markers (runs/route-5.rst).
 - The rtl check failed on route-3's final netlist and passes on route-5's. Its verdict on route-3 followed the scan inputs' wiring although it holds `scan_en` at 0 (runs/rtl-1.rst); that weakness of the comparison is listed there.
 - The scan enable reaches the deepest scan flops through a chain of up to 74 buffers that placement repair built (runs/route-4.rst).
-- Hold inside the block is met by +1.0 ps at FF, and 33 endpoints hold less than 6 ps there (runs/handoff-1.rst). A chip that times the block flat with its own clock driver should keep room for hold buffers on the routed database (doc/integration.rst, Port timing).
+- Hold inside the block is met by +1.0 ps at FF beyond the 8 ps hold uncertainty, and 33 endpoints hold less than 6 ps there (runs/handoff-1.rst). A chip that times the block flat with its own clock driver may see them move by a few picoseconds (doc/integration.rst, Port timing).
 - The project's port-slack reading (`flow/port_slack.tcl`) serves `func` only: with `scan_en` held at 1, its timer passes no clock edge through a clock gate and leaves the gated registers untimed, so `shift`'s port figures are sign-off's (runs/handoff-1.rst).
 - Clock skew at TT was not read: the clock report loads the flow's two corners, SS and FF.
 
