@@ -43,7 +43,7 @@ Port slack
 
 ``flow/port_slack.tcl`` (``make port-slack``) reads the final database of route-5 with its extracted parasitics (``6_final.spef``) and the ``func`` constraints as written, in a session with one corner's libraries, and gives the worst setup and hold slack over each group of ports. The three sessions took 35 to 37 s and 1.3 GB each. At SS every figure equals the port figures of signoff-5's timing tables (for example ``fail_valid`` +34.4 ps setup, ``scan_in[4]`` +2.9 ps hold).
 
-The script stopped three times before it stood as committed. It found the supply ports VDD and VSS in no group; they are now set apart with the clocks. In ``shift`` it found no timed path from the reset pins, which that mode holds at 1. And in ``shift`` it read the scan inputs' worst hold as +42.8 ps at SS where signoff-5 reads +2.9 ps: with ``scan_en`` held at 1, OpenSTA passes no clock edge through a clock gate, so every register behind a gate was untimed (the session found no path at all from ``scan_in[4]``). The script therefore refuses ``shift``, and the integration notes take the ``shift`` figures from signoff-5's timing tables, which hold each endpoint's worst path: exact for the outputs, and for the inputs the worst of the paths that are some endpoint's worst.
+The script stopped three times before it stood as committed. It found the supply ports VDD and VSS in no group, and they are now set apart with the clocks. In ``shift`` it found no timed path from the reset pins, which that mode holds at 1. And in ``shift`` it read the scan inputs' worst hold as +42.8 ps at SS where signoff-5 reads +2.9 ps: with ``scan_en`` held at 1, OpenSTA passes no clock edge through a clock gate, so every register behind a gate was untimed (the session found no path at all from ``scan_in[4]``). The script therefore refuses ``shift``, and the integration notes take the ``shift`` figures from signoff-5's timing tables, which hold each endpoint's worst path. They are exact for the outputs, and for the inputs they give the worst of the paths that are some endpoint's worst.
 
 ::
 
@@ -127,7 +127,7 @@ The mean clk arrival of 267.7 ps agrees with sign-off's reference of 267.7 ps at
 Hold inside the block
 ---------------------
 
-From signoff-5's timing tables in ``func``: 24,398 hold endpoints at each corner; at FF 33 of them hold less than 6 ps and 162 less than 10 ps, the worst +1.0 ps at ``u_merge.col_pair[43]`` from ``u_adjacency.one_failing_q[43]``. At SS one endpoint holds less than 6 ps (``scan_in[4]`` into a scan input, +2.9 ps), and at TT two.
+signoff-5's timing tables in ``func`` hold 24,398 hold endpoints at each corner. At FF 33 of them hold less than 6 ps and 162 less than 10 ps, the worst +1.0 ps at ``u_merge.col_pair[43]`` from ``u_adjacency.one_failing_q[43]``. At SS one endpoint holds less than 6 ps (``scan_in[4]`` into a scan input, +2.9 ps), and at TT two.
 
 Pin list
 --------
