@@ -95,6 +95,138 @@ foreach inst [$block getInsts] {
 }
 puts "tree: $removed_delays delay buffers of the tree builder removed"
 
+# The builder bounds a leaf's register count, but not always its extent: in route-7
+# one leaf of the merge copy group held 24 registers over 83 um, and its routed wire
+# left 86 ps of clock-pin slew at SS. A leaf whose loads span more than 60 um (half
+# the perimeter of the box round their locations) is cut in two across its longer
+# side at the median. Each half is driven by a copy of the leaf buffer at the half's
+# centroid, fed from the leaf's own input net so that the level in the tree stays,
+# until every leaf is inside the bound.
+set leaf_bound 60.0
+proc leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+# a buffer of the tree among a net's loads; the builder's dummy loads drive nothing
+proc tree_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"}]
+}
+proc load_extent {iterms microns} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $microns}]
+  set dy [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $microns}]
+  return [list [expr {$dx + $dy}] $dx $dy]
+}
+proc place_at_centroid {inst iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  $inst setLocation [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]
+  $inst setPlacementStatus PLACED
+}
+
+# A register that the builder left on a net of the tree that also drives buffers
+# sees the trunk's wire and comes a level early (in route-7, one register of the
+# merge copy group on a net that spans 127 um): it moves to the output net of the
+# nearest buffer among that net's loads.
+set moved_registers 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set buffers {}
+  set registers {}
+  foreach iterm [leaf_loads $net] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[tree_buffer [$iterm getInst]]} { lappend buffers [$iterm getInst] }
+    if {[regexp {^(DFF|SDF)} $master]} { lappend registers $iterm }
+  }
+  if {[llength $buffers] == 0} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "tree: %s moves from %s to the leaf of %s (%.1f um away)" [[$iterm getInst] getName] \
+      [$net getName] [$best getName] [expr {$best_distance / $microns}]]
+    incr moved_registers
+  }
+}
+puts "tree: $moved_registers registers moved from trunk nets to leaves"
+
+# the leaves: nets of the tree that drive no buffer
+set queue {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set leaf 1
+  foreach iterm [leaf_loads $net] {
+    if {[tree_buffer [$iterm getInst]]} { set leaf 0 }
+  }
+  if {$leaf} { lappend queue $net }
+}
+if {[llength $queue] == 0} { error "the tree builder left no leaf nets" }
+set leaf_splits 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set loads [leaf_loads $net]
+  if {[llength $loads] < 2} continue
+  lassign [load_extent $loads $microns] span dx dy
+  if {$span <= $leaf_bound} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "leaf net [$net getName] is not driven by a buffer"
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads { lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm] }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set kept {}
+  set moved_loads {}
+  foreach entry [lrange $keyed 0 [expr {$half - 1}]] { lappend kept [lindex $entry 1] }
+  foreach entry [lrange $keyed $half end] { lappend moved_loads [lindex $entry 1] }
+  set name clkleaf_split_$leaf_splits
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block clknet_leaf_split_$leaf_splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at_centroid $driver $kept
+  place_at_centroid $copy $moved_loads
+  puts [format "tree: leaf %s (%d loads over %.1f um) split, %d loads to %s" \
+    [$net getName] [llength $loads] $span [llength $moved_loads] $name]
+  lappend queue $net $copy_net
+  incr leaf_splits
+}
+puts "tree: $leaf_splits leaf splits, every leaf within $leaf_bound um"
+
 # A net on the free (ungated) part of a tree reaches the port through buffers and
 # inverters only
 proc reaches_port {net port depth} {
