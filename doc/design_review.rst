@@ -144,7 +144,7 @@ The clock structure of release 1.1 (plan, Clock tree) was read in the same way, 
    * - C6
      - A 30-register leaf spread over 60 um needs about 200 um of wire, about 53 fF in all, which brings a BUFx16f to about 60 ps of slew before the wire's own RC.
      - Minor
-     - None in the rule. The tree builder sizes each leaf from its own slew estimate. route-7 failed this case (next column). An ECO split of the leaf did not converge in routing and was taken back; bounding a leaf's span in the tree stage is not done.
+     - Fixed after route-7: the tree stage cuts every leaf whose loads span more than 60 um into halves on copies of its leaf buffer, and moves registers off trunk nets to leaves (plan, Clock tree). An ECO split of the failing leaf had not converged in routing and was taken back. This row's fix was written after the review and has not been reviewed.
      - Sign-off's clock-pin slew check at TT: 54.1 ps on route-6; on route-7, 81.4 ps on 14 pins of a 24-register leaf that spans 83 um, a failure (runs/route-7.rst).
    * - C7
      - With 5% derates the midway arrival is the nominal one, so 355 ps late is about 338 ps midway, not 329 ps, and the routed estimate is about 323 ps.

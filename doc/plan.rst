@@ -310,7 +310,7 @@ Clock tree
 The insertion delay of a balanced tree is that of its slowest unit, where a unit is a clock gate with everything behind it, or a leaf of free registers. So the structure is chosen to make the slowest units fast, and everything else is padded up to them:
 
 1. Every gate of 20 registers or more is placed at the centroid of its registers, so its subtree starts in the middle of its group. The five gates of 200 registers or more (capture pipeline, merge counters, merge copy, adjacency data and adjacency even) become ICGx4 in LVT.
-2. The tree builder builds the gated subtrees and the free tree from BUFx4 to BUFx16f, with leaves of up to 30 registers within 60 um. Such a leaf loads its BUFx16f with about 30 fF of clock pins and wire, which gives 32 ps (LVT) to 38 ps (RVT) of clock-pin slew at SS against the 60 ps limit, and the free tree needs 149 leaves where 16-register leaves needed 280, which saves a level.
+2. The tree builder builds the gated subtrees and the free tree from BUFx4 to BUFx16f, with leaves of up to 30 registers within 60 um. Such a leaf loads its BUFx16f with about 30 fF of clock pins and wire, which gives 32 ps (LVT) to 38 ps (RVT) of clock-pin slew at SS against the 60 ps limit, and the free tree needs 149 leaves where 16-register leaves needed 280, which saves a level. The builder bounds a leaf's register count but not its extent, so the tree stage bounds the extent afterwards. A register that the builder leaves on a net of the trunk, which also drives buffers, moves to the leaf of the nearest of those buffers. A leaf whose loads span more than 60 um (half the perimeter of the box round their locations) is cut at the median of its longer side, each half driven by a copy of the leaf buffer at the half's centroid and fed from the leaf's own input net, so that it keeps its level, until every leaf is inside the bound. On route-7's placed database this made 20 cuts and moved one register, and the slowest clock pin at global routing fell from 91.6 to 51.9 ps at SS (runs/route-8.rst).
 3. The clock port's environment is the smallest buffer, so a BUFx16f sits at the ``clk`` pin (south edge, x = 104.9 um) and drives the 100 um to the trunk. Release 1.0 let the port drive that wire, with 193 ps of slew and 80 ps of delay at SS.
 4. The builder pads its trees against each other with delay buffers from its own estimate (38 of them, five in a row ahead of the whole free tree). They are removed, and the balance below pads on measured arrivals instead.
 5. Each unit's arrival is measured at SS on a legal placement. A gate whose unit alone comes more than 20 ps after the 98th percentile of the unit means takes its clock from the root through a BUFx16f of its own, with a repeater every 90 um of the run, so that the gate's clock pin stays inside the slew limit. This takes the capture pipeline, the merge counters and both large adjacency gates (382 to 420 ps against 362 ps).

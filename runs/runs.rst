@@ -187,6 +187,15 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 0 (GRT)
      - 0 router markers
      - 19,496 at global route (61,688 cells placed)
+   * - leaf-1
+     - 2eb96c6
+     - global route; route-7's placed database, every clock leaf cut to 60 um of span and the register on a trunk net moved to a leaf; a first trial with the cuts alone left that register first of all (runs/route-8.rst)
+     - +18.7
+     - 0
+     - +11.6 / +9.7
+     - 0 (GRT)
+     - not routed
+     - 19,476 at global route; 3,418 hold buffers after the tree's repair (route-7: 3,646)
 
 Function runs
 -------------
