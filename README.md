@@ -70,9 +70,9 @@ The release 1.1 work closed these items of release 1.0 on route-6 (runs/cts-11.r
 Open, or met only in part:
 
 - Clock skew at SS is 63.1 ps against the aim of 50, and the group spread 24.1 ps against 20 (both within the aims at TT and FF) on route-6; route-7 read 68.4 / 24.4 ps at SS and 57.4 / 20.0 ps at TT, its latest registers being those of the leaf that failed the slew check. The balance leaves a unit alone within 12 ps of its target, and its BUFx2 pads are 20 to 34 ps each (design review C2).
-- Release 1.1 is not made (see above). `make signoff` on main as it stands rebuilds route-7 and fails the clocks check as signoff-7a did. Next: bound the span of a clock leaf in the tree stage, rebuild from the tree stage on (about two hours), then `make signoff SIGNOFF_ARGS=--record`, `signoff run --release`, `make views` and `make port-slack`; or rebuild route-6 from its commit and run the release there.
+- Release 1.1 is not made (see above). Since commit `c3e5f02` the tree stage cuts every clock leaf to 60 um of span and moves registers off trunk nets, judged up to global routing from route-7's placed database (leaf-1: slowest clock pin 91.6 -> 51.9 ps at SS, skew 68.2 -> 46.9 ps, runs/route-8.rst). Its full build, route-8, has no sign-off yet; until it has, no `make signoff` of main has been seen to pass.
 - Hold buffers: 4,514 on route-6 and 3,993 on route-7 against the aim of 2,200 (4,440 in 1.0). Four attempts missed it: release 1.0's balanced tree (runs/cts-5.rst), the shorter tree, the hold margin, which measurement kept at 10 ps (runs/cts-11.rst), and the SRAM clock join (runs/route-7.rst), which took the SRAM pins from 1,998 to 1,414 buffers. Side A's row stores and `u_col_a` have input paths that miss setup before repair, so their clocks cannot move earlier, and the SRAM pins are still not units of the balance (design review C3). Placing hold repair on a gated group's clock was not tried.
-- route-7's tree has one 24-register leaf of the merge copy group that spans 83 um; its routed wire left 14 clock pins above 60 ps at TT (81.4 ps). The tree stage bounds a leaf's register count, not its span (design review C6). An ECO that split the leaf into two copies of its buffer did not converge in routing (883, then 876 markers after two iterations of about half an hour each) and was taken back.
+- route-7's tree had one 24-register leaf of the merge copy group that spans 83 um; its routed wire left 14 clock pins above 60 ps at TT (81.4 ps). The tree stage then bounded a leaf's register count, not its span (design review C6); it now bounds the span too. An ECO that split the leaf into two copies of its buffer did not converge in routing (883, then 876 markers after two iterations of about half an hour each) and was taken back.
 - Three sign-off figures moved the wrong way within their limits: static IR drop on VSS 1.34% (1.21% in 1.0), at the SRAM clock buffer of `u_adj_b`, now a BUFx16f; clock-pin slew 54.1 ps at TT against 60 (40.0 ps in 1.0), at a 30-register leaf (design review C6); and `func` port-register skew 30.1 ps against 50 (25.8 ps). Setup at TT and FF fell by 11 and 10 ps, to +130.8 and +196.0 ps, while setup at SS rose.
 - The scan enable tree names its buffers' nets like the buffers, which the fill stage renames (353 nets).
 - The ECO's incremental round has not been shown routing to the end on this design: its hold buffers run only below -20 ps of hold (runs/route-3.rst, section ECO), and the leaf split on route-7 did not converge (runs/route-7.rst).
