@@ -80,12 +80,19 @@ proc swap_for_setup {slack_max hold_floor} {
 }
 
 # The failing paths are read in full before any swap, since a swap leaves the
-# timer's path objects stale
+# timer's path objects stale. Where no cell of a path's data can be slowed (an input
+# port through its BUFx2 input buffer, already RVT), the capturing register takes the
+# RVT flavour of its footprint, whose setup at D and from its outputs must keep the
+# same floor. The RVT flop's hold time is shorter only where the data pin's slew is
+# high: on route-8 the SDFHx1 behind fail_pair[10] (86 ps of slew at D) gained 5.0 ps
+# at FF, where sign-off had read -0.2 ps, while one behind fail_mask[38] (8 ps) lost
+# 0.5 ps. A register swap that does not raise its endpoint's hold is taken back.
 proc swap_for_hold {slack_max setup_floor} {
   set paths {}
   foreach path [find_timing_paths -path_delay min -slack_max $slack_max -group_path_count 1000 -endpoint_path_count 1] {
     # from the endpoint back to the launching register; the clock tree stays
-    set outputs {}
+    set endpoint [get_property $path endpoint]
+    set outputs [list [list "" [get_full_name $endpoint]]]
     foreach point [lreverse [get_property $path points]] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
@@ -98,17 +105,39 @@ proc swap_for_hold {slack_max setup_floor} {
 
   set block [ord::get_db_block]
   set swaps {}
+  set seen {}
   foreach outputs $paths {
-    foreach output $outputs {
+    set endpoint_pin [lindex $outputs 0 1]
+    set swapped 0
+    foreach output [lrange $outputs 1 end] {
       lassign $output inst_name pin_name
       set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
       set slower [slower_master [$inst getMaster]]
       if {$slower ne "" && [get_property [get_pins $pin_name] slack_max] >= $setup_floor} {
         lappend swaps [list $inst [$inst getMaster]]
         $inst swapMaster $slower
+        set swapped 1
         break
       }
     }
+    if {$swapped} continue
+    set pin [get_pins $endpoint_pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [dict exists $seen [$inst getName]] || [dict exists $::register_kept_fast [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set slower [slower_master [$inst getMaster]]
+    if {$slower eq "" || [get_property $pin slack_max] < $setup_floor} continue
+    set room 1
+    foreach output [get_pins -of_objects [$pin instance]] {
+      if {[get_property $output direction] ne "output"} continue
+      set slack [get_property $output slack_max]
+      if {$slack ne "" && $slack < $setup_floor} { set room 0 }
+    }
+    if {!$room} continue
+    lappend swaps [list $inst [$inst getMaster] $endpoint_pin [get_property $pin slack_min]]
+    $inst swapMaster $slower
   }
   return $swaps
 }
@@ -131,6 +160,7 @@ for {set round 1} {$round <= 4 && [sta::worst_slack_cmd max] < $setup_target * 1
   if {[llength $swaps] == 0} break
 }
 set hold_limit [expr {$hold_target * 1e-12}]
+set register_kept_fast [dict create]
 # A round that leaves setup worse than it found it is taken back whole
 for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_limit} {incr round} {
   set setup_before [sta::worst_slack_cmd max]
@@ -146,6 +176,23 @@ for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_limit} {inc
     puts [format "eco: round %d taken back, setup would fall to %.1f ps" $round [expr {$setup_after * 1e12}]]
     sta::delays_invalid
     break
+  }
+  set kept 0
+  set undone 0
+  foreach swap $swaps {
+    if {[llength $swap] < 4} continue
+    lassign $swap inst master endpoint_pin hold_before
+    if {[get_property [get_pins $endpoint_pin] slack_min] > $hold_before} {
+      incr kept
+    } else {
+      $inst swapMaster $master
+      dict set ::register_kept_fast [$inst getName] 1
+      incr undone
+    }
+  }
+  if {$kept + $undone > 0} {
+    puts "eco: round $round, $kept capturing registers to RVT kept, $undone taken back"
+    sta::delays_invalid
   }
 }
 slacks "after swaps"
