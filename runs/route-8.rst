@@ -1,7 +1,7 @@
 route-8: clock leaves bounded in span, release 1.1's build
 ==========================================================
 
-route-8 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of main at commit c3e5f02 in an empty build folder, 8 threads a stage and 12 for detailed routing. Against route-7 it changes the tree stage alone: a register left on a trunk net moves to a leaf, and every leaf whose loads span more than 60 um is cut in halves (plan, Clock tree; design review C6). The stages before the tree are route-7's.
+route-8 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of main at commit c3e5f02 in an empty build folder, 8 threads a stage and 12 for detailed routing, with its ECO stage run again at commit 3e86f3e (below). Against route-7 it changes the tree stage alone: a register left on a trunk net moves to a leaf, and every leaf whose loads span more than 60 um is cut in halves (plan, Clock tree; design review C6). The stages before the tree are route-7's.
 
 Cause
 -----
@@ -98,7 +98,252 @@ The first trial cut the leaves named ``clknet_leaf_*`` and left the trunk regist
      - 61.0
      - 51.9 (a gate's feed net; slowest leaf 49.8)
 
-Routing and sign-off
---------------------
+Routing and the first sign-off
+------------------------------
 
-route-8's stages up to global routing gave the second trial's figures line for line (tree and global-routing reports equal). Its detailed routing, sign-off and release run had not ended when this record was written, and no figure of them is given here.
+Detailed routing took 6,739 s (112 min on 12 threads; route-7: 120 min) and ended with no marker, from 23,915 after the first pass (24,012 on route-7). A run of the project's CI at 3 threads shared the machine for its first 25 minutes. The ECO, as route-7 ran it (commit c3e5f02), read:
+
+::
+
+   eco: before, setup -1.4 ps, hold -6.7 ps
+   eco: setup round 1, 16 cells swapped to a faster flavour, setup 37.1 ps, hold -6.7 ps
+   eco: round 1, 17 cells swapped to RVT
+   eco: round 2, 1 cells swapped to RVT
+   eco: round 3, 0 cells swapped to RVT
+   eco: after swaps, setup 37.1 ps, hold -6.7 ps
+
+Every own check passed, and signoff-8a failed one check by a quarter of a picosecond, with clocks and every other group passing (clock-pin slew 37.1 ps at TT, against 81.4 ps on route-7):
+
+::
+
+   FAIL  slack        34 of 36 items passed, 405 s
+           fail hold/func/FF: -0.000245 ns (at least 0), fail_pair[10] to u_capture.b_pair[10]$_DFF_P_/D; 1 of 24314 endpoints miss, by 0.000245 ns in all
+           fail hold/shift/FF: -0.000245 ns (at least 0), fail_pair[10] to u_capture.b_pair[10]$_DFF_P_/D; 1 of 36146 endpoints miss, by 0.000245 ns in all
+   SIGNOFF FAIL bira (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The next endpoints in sign-off's hold report at FF were ``b_pair[6]`` (+0.4 ps) and ``b_mask[38]``, ``b_mask[127]`` and ``b_mask[151]`` (+1.8 to +1.9 ps), all registers of the capture pipeline behind a ``fail_*`` input. The path is the input port, its BUFx2 input buffer (RVT) and a wire to the register's D pin, with 86 ps of slew there at FF; the register is clocked through the capture pipeline's gate, 221 ps late at FF against the 176 ps early arrival of the port budget's reference register. The flow's timer on its own extraction read this path at -6.7 ps, 6.4 ps below sign-off, where release 1.0's records found the two within 0.4 ps (design review C4); the gap was not traced. The swaps had nothing to slow: the input buffer is RVT already, and the hold round reads the path's cells from the endpoint back and stops at the port.
+
+Fix in the ECO
+--------------
+
+The hold round of the ECO stage (``flow/eco.tcl``, commit 3e86f3e) now swaps the capturing register to the RVT flavour of its footprint where no cell of its path can be slowed, if the register's setup at D and from its outputs keeps 40 ps, and takes the swap back where the endpoint's hold does not rise. A probe on route-8's final database measured the RVT flop behind ``fail_pair[10]`` at +5.0 ps of hold at FF (setup at D 386.6 to 366.2 ps, from its output 731.4 to 691.9 ps), while the one behind ``fail_mask[38]``, with 8 ps of slew at D, lost 0.5 ps: the RVT flop's hold time is shorter only at a slow data pin. The stage ran again from the filled database:
+
+::
+
+   eco: before, setup -1.4 ps, hold -6.7 ps
+   eco: setup round 1, 16 cells swapped to a faster flavour, setup 37.1 ps, hold -6.7 ps
+   eco: round 1, 95 cells swapped to RVT
+   eco: round 1, 54 capturing registers to RVT kept, 24 taken back
+   eco: round 2, 1 cells swapped to RVT
+   eco: round 3, 0 cells swapped to RVT
+   eco: after swaps, setup 37.1 ps, hold -4.6 ps
+   eco: final, setup 37.1 ps, hold -4.6 ps
+
+No wire moves, so the database is route-8's with 54 registers in another flavour.
+
+Sign-off
+--------
+
+signoff-8 is ``make signoff SIGNOFF_ARGS=--record`` on the clone brought to commit 3e86f3e, in the same build folder: the ECO stage and the stages after it ran again, since the content of ``flow/eco.tcl`` had changed, and nothing before it. Every own check passed (floorplan and scan targets, SLVT share 8.0%, cell list, four-state reset, scan shift, clock report at SS, TT and FF, cell-list summary):
+
+::
+
+   longest enable path: 6 buffers and inverters
+   shift: 16 chains, 763 to 764 flops on clk and 239 on pclk, 1536 cycles on clk and 486 on pclk, 11832 bits compared, 0 mismatches
+   slvt_share: PASS build/flow/6_final.odb: SLVT 8.0% of 61365 cells (limit 35%), L=16524 R=39912 SL=4929
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  clocks       16 of 16 items passed, 580 s
+   SIGNOFF PASS bira: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-5 (route-5, release 1.0)
+     - signoff-6 (route-6)
+     - signoff-7a (route-7)
+     - signoff-8 (route-8)
+   * - Verdict
+     - PASS, 28 checks
+     - PASS, 28 checks
+     - FAIL: clocks
+     - PASS, 28 checks
+   * - Setup SS / TT / FF, ``func``
+     - +13.3 / +142.2 / +206.2 ps
+     - +15.4 / +130.8 / +196.0 ps
+     - +17.9 / +142.8 / +206.5 ps
+     - +28.5 / +137.1 / +199.5 ps
+   * - Hold SS / TT / FF
+     - +2.9 / +3.3 / +1.0 ps
+     - +5.0 / +5.3 / +3.2 ps
+     - +9.2 / +8.4 / +3.1 ps
+     - +5.4 / +6.3 / +1.4 ps
+   * - ``clk`` mean arrival SS, sign-off
+     - 468.1 ps
+     - 309.0 ps
+     - 310.5 ps
+     - 312.0 ps
+   * - ``clk`` skew, sign-off
+     - 71.6 ps
+     - 63.1 ps
+     - 68.4 ps
+     - 65.6 ps
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 40.0 ps
+     - 54.1 ps
+     - 81.4 ps, failed
+     - 37.1 ps
+   * - Port-register skew (``func`` SS; all modes)
+     - 25.8 ps; 25.8 ps
+     - 30.1 ps; 33.0 ps
+     - 32.8 ps; 34.8 ps
+     - 32.8 ps; 35.1 ps
+   * - Static IR drop VDD / VSS
+     - 0.94% / 1.21%
+     - 1.12% / 1.34%
+     - 1.11% / 1.24%
+     - 1.11% / 1.24%
+   * - Power at TT on the workload
+     - 56.37 mW
+     - 55.34 mW
+     - 55.36 mW
+     - 55.38 mW
+   * - of which clock, sequential, combinational, macros
+     - 5.90, 5.86, 0.84, 43.76 mW
+     - 4.88, 5.86, 0.84, 43.76 mW
+     - 4.88, 5.86, 0.85, 43.76 mW
+     - 4.91, 5.86, 0.85, 43.76 mW
+   * - Placed cells, cell area
+     - 63,850, 9,779 um²
+     - 62,204, 9,567 um²
+     - 61,688, 9,529 um²
+     - 61,365, 9,509 um²
+   * - Utilization
+     - 61.4%
+     - 60.7%
+     - 60.6%
+     - 60.5%
+   * - Routed wire, vias
+     - 549,568 um, 725,458
+     - 533,491 um, 709,092
+     - 533,514 um, 705,560
+     - 531,472 um, 702,342
+   * - Timed endpoints, exceptions
+     - 48,801, 13
+     - 60,640, 12
+     - 60,640, 12
+     - 60,640, 12
+
+signoff-8a, on the same database before the second ECO pass, read the same figures except hold at FF (-0.2 ps, failed) and setup at SS (+27.5 ps). Hold at FF, +1.4 ps, is the thinnest of the four runs: the capture pipeline's input registers sit close to the limit, and the flow's own timer reads them about 6.4 ps lower than sign-off (its worst hold after the ECO is -4.6 ps).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Notes
+   * - synthesis, floorplan, scan, grid
+     - 199, 8, 9, 8 s
+     -
+     -
+     - as route-7
+   * - global placement, placement
+     - 496, 259 s
+     -
+     -
+     - as route-7
+   * - tree
+     - 304 s
+     -
+     -
+     - 20 leaf cuts, 1 register moved, 216 balance buffers
+   * - SRAM clock join and repair
+     - 308 s
+     - +12.0
+     - +14.9 / +10.0
+     - 4 SRAMs moved; 3,418 hold buffers
+   * - global routing and repair
+     - 260 s
+     - +18.7
+     - +11.6 / +9.7
+     - 0 overflow, 262 hold buffers, 60.5%
+   * - detailed routing
+     - 6,739 s (112 min, 12 threads)
+     -
+     -
+     - 23,915 markers after the first pass, 0 at the end
+   * - fill
+     - 55 s
+     -
+     -
+     -
+   * - ECO, first pass (commit c3e5f02)
+     - 155 s
+     - +37.1
+     - - / -6.7
+     - 16 swaps for setup, 18 to RVT for hold; signoff-8a failed hold by 0.2 ps
+   * - ECO, second pass (commit 3e86f3e)
+     - 160 s
+     - +37.1
+     - - / -4.6
+     - the same swaps and 54 capturing registers to RVT
+
+Times up to global routing ran while the trials of leaf-1 and a CI run of the project shared the machine. Slacks are the flow's own timer; sign-off's are in the table above.
+
+Clock
+-----
+
+The clock report on route-8's final database and its extracted parasitics, at each corner (``make signoff``'s own checks):
+
+::
+
+   SS  clk  11461 registers  min 276.9  mean 312.0  max 342.5  skew 65.6
+       Clock-gate groups of clk: 146, means 299.1 to 323.7 ps, spread 24.7 ps
+   TT  clk  11461 registers  min 213.7  mean 238.4  max 263.9  skew 50.2
+       Clock-gate groups of clk: 146, means 224.2 to 253.4 ps, spread 29.2 ps
+   FF  clk  11461 registers  min 176.1  mean 196.8  max 221.2  skew 45.1
+       Clock-gate groups of clk: 146, means 181.4 to 213.7 ps, spread 32.2 ps
+
+   Hold buffers (named hold<N> by the hold repair): 3680 in 2440 chains
+     register D pin 1395, scan input SI 822, SRAM pin 1424, several types 39
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5 (release 1.0)
+     - route-6
+     - route-7, first ECO pass
+     - route-8
+   * - ``clk`` mean arrival SS / TT / FF (ps)
+     - 468 / 339 / 268
+     - 309.0 / 235.4 / 193.8
+     - 310.5 / 236.7 / 195.1
+     - 312.0 / 238.4 / 196.8
+   * - ``clk`` skew SS / TT / FF (ps)
+     - 71.6 / 55.3 / 50.5
+     - 63.1 / 49.5 / 42.1
+     - 68.4 / 57.4 / 52.6
+     - 65.6 / 50.2 / 45.1
+   * - Group spread SS / TT / FF (ps)
+     - 28.3 / 22.1 / 21.2
+     - 24.1 / 18.5 / 18.4
+     - 24.4 / 20.0 / 20.4
+     - 24.7 / 29.2 / 32.2
+   * - SRAM clock pins against their cone registers, SS (ps)
+     - -37.8 to +4.8
+     - -37.9 to +0.9
+     - -43.1 to +1.6
+     - -41.8 to -0.0
+   * - Hold buffers by endpoint type
+     - 4,440: D 1,490, SI 989, SRAM 1,892, several 69
+     - 4,514: D 1,669, SI 785, SRAM 1,998, several 62
+     - 3,993: D 1,735, SI 789, SRAM 1,414, several 55
+     - 3,680: D 1,395, SI 822, SRAM 1,424, several 39
+
+The leaf bound took the clock-pin slew from 81.4 to 37.1 ps at TT and 313 hold buffers off route-7's count, 340 of them on register D pins. The skew at SS fell from 68.4 to 65.6 ps, less than the 46.9 ps that global routing's estimate promised. The group spread rose at TT and FF: the merge counters' gate is the latest group at every corner (+16.9 ps against the register mean at FF, 1,024 registers), and in signoff-8a's failing hold path a trunk buffer of the capture pipeline drove 16 loads and 63 fF, with the leaf below it taking 54 ps at FF. Whether the leaf cuts, whose copies hang on the same trunk nets as the leaves, made the spread rise was not measured. Total power at TT is 55.38 mW (route-7: 55.36 mW), clock power 4.91 mW.

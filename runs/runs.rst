@@ -196,6 +196,15 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 0 (GRT)
      - not routed
      - 19,476 at global route; 3,418 hold buffers after the tree's repair (route-7: 3,646)
+   * - route-8
+     - 2eb96c6
+     - GDS, the whole flow on a fresh clone at commit c3e5f02, its ECO stage run again at commit 3e86f3e; detailed route 1 h 52 min on 12 threads (runs/route-8.rst)
+     - +37.1 after the ECO (+18.7 at global route), flow's extraction
+     - 0
+     - - / -4.6 (flow's extraction; sign-off +1.4)
+     - 0 (GRT)
+     - 0 router markers
+     - 19,476 at global route (61,365 cells placed)
 
 Function runs
 -------------
@@ -281,6 +290,20 @@ Whole ``signoff run signoff/bira.toml`` runs. Slack is sign-off's own, from its 
      - 1.11% VDD, 1.24% VSS
      - 0
      - FAIL: 27 passed; clocks: clock-pin slew 81.4 ps at TT (at most 60) on 14 pins of one leaf
+   * - signoff-8a
+     - route-8 after the first ECO pass (flow of commit c3e5f02)
+     - +27.5
+     - -0.2
+     - 1.11% VDD, 1.24% VSS
+     - 0
+     - FAIL: 27 passed; slack: hold at FF -0.245 ps on one endpoint (``fail_pair[10]`` to ``u_capture.b_pair[10]``)
+   * - signoff-8
+     - route-8 after the second ECO pass (flow of commit 3e86f3e)
+     - +28.5
+     - +1.4
+     - 1.11% VDD, 1.24% VSS
+     - 0
+     - PASS: 28 passed, pending list empty; recorded in runs/signoff.csv
 
 RTL freeze
 ----------
