@@ -134,8 +134,8 @@ The clock structure of release 1.1 (plan, Clock tree) was read in the same way, 
    * - C4
      - The 10 ps hold margin covers 99% of the measured gap between placement estimates and sign-off, so about 136 of the 13,565 near-critical endpoints can be optimistic by more, and an RVT swap gains nothing on a cell that is already RVT.
      - Moderate
-     - The tail is left to the ECO stage, which times the extracted database, where the flow's timer matched sign-off within 0.4 ps.
-     - Sign-off's hold at SS, TT and FF on route-6.
+     - The tail is left to the ECO stage, which times the extracted database, where the flow's timer matched sign-off within 0.4 ps on route-5. On route-8 a port input path had no cell left to slow (its input buffer already RVT) and failed sign-off by 0.2 ps; the ECO now swaps such a path's capturing register to RVT where that raises its hold. The same paths read 6.4 ps lower in the flow's timer than in sign-off on route-8, a gap that was not traced.
+     - Sign-off's hold at SS, TT and FF on route-6; on route-8, signoff-8a (-0.2 ps at FF) and signoff-8 (+1.4 ps) (runs/route-8.rst).
    * - C5
      - An ICGx1 gives 48 ps of output slew at 3 fF and 62 ps at 4 fF at SS, so a small gate that drives its registers without a buffer passes the 60 ps limit only up to about three registers.
      - Minor
@@ -145,7 +145,7 @@ The clock structure of release 1.1 (plan, Clock tree) was read in the same way, 
      - A 30-register leaf spread over 60 um needs about 200 um of wire, about 53 fF in all, which brings a BUFx16f to about 60 ps of slew before the wire's own RC.
      - Minor
      - Fixed after route-7: the tree stage cuts every leaf whose loads span more than 60 um into halves on copies of its leaf buffer, and moves registers off trunk nets to leaves (plan, Clock tree). An ECO split of the failing leaf had not converged in routing and was taken back. This row's fix was written after the review and has not been reviewed.
-     - Sign-off's clock-pin slew check at TT: 54.1 ps on route-6; on route-7, 81.4 ps on 14 pins of a 24-register leaf that spans 83 um, a failure (runs/route-7.rst).
+     - Sign-off's clock-pin slew check at TT: 54.1 ps on route-6; on route-7, 81.4 ps on 14 pins of a 24-register leaf that spans 83 um, a failure (runs/route-7.rst); on route-8, with the bound, 37.1 ps (runs/route-8.rst).
    * - C7
      - With 5% derates the midway arrival is the nominal one, so 355 ps late is about 338 ps midway, not 329 ps, and the routed estimate is about 323 ps.
      - Minor

@@ -300,7 +300,7 @@ The outline is tall, with sides in the ratio 1.5:1. Side A's macros hang from th
 
 The channels are 16.0 and 15.95 um wide, and the middle band runs from y = 86.2 to 138.5 um. The middle band carries capture, adjacency and merge between the two sides. The east third holds no macro. The fail matrix sits at its center with the lanes around it, which is the congestion hot spot, so its placement density is set lower than the band's. The result writer sits at the east edge. The fail pins are on M4 on the west edge within the middle band, the fuse pins on M4 on the east edge, and the rest on M5 on the south edge.
 
-Hold repair uses BUFx2 alone, because the list removes the delay cells. About 976 macro inputs need 50 ps each, and shift paths need buffers wherever consecutive flops of a chain are clocked apart. After the tree, the restitch and the SRAM clock join described under Clock tree, route-7's database after its first ECO pass holds 3,993 hold buffers, of which 1,414 delay SRAM pins, 1,735 register D pins and 789 scan inputs (route-6, without the SRAM clock join: 4,514, of which 1,998 on SRAM pins). The rows beside each macro's pin edge are kept for them.
+Hold repair uses BUFx2 alone, because the list removes the delay cells. About 976 macro inputs need 50 ps each, and shift paths need buffers wherever consecutive flops of a chain are clocked apart. After the tree, the restitch and the SRAM clock join described under Clock tree, route-8's final database (release 1.1) holds 3,680 hold buffers, of which 1,424 delay SRAM pins, 1,395 register D pins and 822 scan inputs (route-7, before the leaf bound: 3,993, of which 1,735 on register D pins; route-6, without the SRAM clock join: 4,514, of which 1,998 on SRAM pins). The rows beside each macro's pin edge are kept for them.
 
 Clock tree
 ~~~~~~~~~~
@@ -329,7 +329,7 @@ The scan chains are stitched by location before the tree exists. Once the tree i
 Routing
 ~~~~~~~
 
-Signals route on M2 to M7 and clocks on M4 to M7, with every layer's global-routing capacity reduced by a quarter. After global routing, timing is repaired again on the global routes' parasitics, and the changed nets are rerouted incrementally. After detailed routing every free site is filled, and the design is extracted once the database is saved, because extraction drops the router's patches from the session. An ECO stage then times the extracted design at both corners and mends hold misses by swapping cells on a failing path to the slower RVT flavour of the same footprint, which moves no wire. A round with new buffers and rerouting is not part of it yet.
+Signals route on M2 to M7 and clocks on M4 to M7, with every layer's global-routing capacity reduced by a quarter. After global routing, timing is repaired again on the global routes' parasitics, and the changed nets are rerouted incrementally. After detailed routing every free site is filled, and the design is extracted once the database is saved, because extraction drops the router's patches from the session. An ECO stage then times the extracted design at both corners and mends hold misses by swapping cells on a failing path to the slower RVT flavour of the same footprint, which moves no wire. Where a path has no such cell, as a port input through its RVT input buffer, the capturing register takes its RVT flavour, and keeps it only where its hold rises. A round with new buffers and rerouting is not part of it yet.
 
 Power
 ~~~~~

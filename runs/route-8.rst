@@ -139,7 +139,7 @@ The hold round of the ECO stage (``flow/eco.tcl``, commit 3e86f3e) now swaps the
    eco: after swaps, setup 37.1 ps, hold -4.6 ps
    eco: final, setup 37.1 ps, hold -4.6 ps
 
-No wire moves, so the database is route-8's with 54 registers in another flavour.
+No wire moves, so the database is route-8's with 54 registers in another flavour. In signoff-8 the worst hold at FF, +1.4 ps, is the scan input of ``u_capture.b_pair[10]`` itself: in signoff-8a that pin was not among the five worst of ``clk`` (all at +1.9 ps or less), so the RVT flop's hold time at SI (9.7 ps in this path) cost it at least 0.5 ps, and the stage checks only the pin that failed, not the register's other inputs. It passes, but the check is narrower than it should be.
 
 Sign-off
 --------
