@@ -296,4 +296,4 @@ The worst VSS drop moved from the SRAM clock buffer of ``u_adj_b`` to that of ``
 Not released
 ------------
 
-Release 1.1 was not made from route-7. Its only failure is the one leaf's clock-pin slew, and an ECO split of that leaf did not converge in routing. The fix left to try is at its cause, in the tree stage: the leaf spans 83 um because the leaf clustering bounds a leaf's register count and not its span (design review C6), and a bound on the span (or on the routed wire that the clustering estimates) would keep such a leaf from being built. That needs a new build from the tree stage on, about two hours, then ``make signoff``, ``signoff run --release``, ``make views`` and ``make port-slack``; none of it was run here.
+Release 1.1 was not made from route-7. Its only failure is the one leaf's clock-pin slew, and an ECO split of that leaf did not converge in routing. The fix left to try is at its cause, in the tree stage: the leaf spans 83 um because the leaf clustering bounds a leaf's register count and not its span (design review C6), and a bound on the span (or on the routed wire that the clustering estimates) would keep such a leaf from being built. That needs a new build from the tree stage on, about two hours, then ``make signoff``, ``signoff run --release``, ``make views`` and ``make port-slack``; none of it was run here. route-8 (runs/route-8.rst) is that build; it became release 1.1.
