@@ -35,7 +35,7 @@ export NUM_CORES
 
 FORCE:
 
-.PHONY: pins port-slack ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
+.PHONY: base eco-src eco-bench-selftest eco-synth eco-patch eco-timing eco-gds eco-cells pins port-slack ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
 all: place
 
 # Stage input records. Each holds the hashes of a stage's inputs and is
@@ -253,21 +253,133 @@ check-scripts: $(ALLOWED)
 clean:
 	rm -rf $(FLOW_DIR) $(LIBS) $(BUILD)/libs.inputs
 
-# Sign-off: the project's own checks on the final database, then the signoff
-# command on every check. Each own check runs even when another fails.
+# Release 1.1, the start of the release 1.2 ECO: its commit exported from git and
+# built by its own Makefile, sign-off included. The stamp holds the commit, so the
+# base is rebuilt only when BASE_COMMIT changes.
+BASE_COMMIT := 640f67a24bbd6253a7d012ba2c39b6f6c465958d
+BASE := $(BUILD)/base
+BASE_FLOW := $(BASE)/build/flow
+BASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u FLOW_DIR \
+  -u BIRA_LIBS -u BIRA_FLOW_DIR -u BIRA_REPORTS -u BIRA_PLATFORM -u BIRA_VT NUM_CORES=8
+
+$(BUILD)/base.inputs: FORCE
+	@mkdir -p $(BUILD)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: base.inputs"; fi
+
+$(BASE)/done: $(BUILD)/base.inputs
+	rm -rf $(BASE) $@
+	mkdir -p $(BASE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
+	@echo "base: release 1.1 at $(BASE_COMMIT), logs in $(BASE_FLOW)/logs"
+	cd $(BASE) && $(BASE_ENV) /usr/bin/time -f "base %e s %M kB" -o $(BUILD)/base.time \
+	  $(MAKE) signoff > $(BUILD)/base.log 2>&1 || { tail -30 $(BUILD)/base.log; exit 1; }
+	cp $(BUILD)/base.inputs $@
+
+base: $(BASE)/done
+
+# Release 1.2 sources: the frozen RTL and testbench with the ECO's patches applied
+# to a copy. Files are rewritten only where their content changes.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+eco-src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC).new --no-backup-if-mismatch < $$patch || { echo "error: $$patch does not apply"; exit 1; }; \
+	done
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+# Reference synthesis: the changed RTL through the flow's own synthesis recipe
+ECO_FLOW := $(ECO)/flow
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_LOGS := $(ECO_FLOW)/logs
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory $(ECO_FLOW)/1_synth.v FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
+
+# The patch list: the logic difference between release 1.1's synthesis and the
+# reference synthesis, against the cells of release 1.1's final database
+$(ECO_FLOW)/diff.inputs: $(BASE)/done eco-synth FORCE
+	$(call record_inputs,$(BASE_FLOW)/1_synth.v $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v eco/netlist_diff.py,)
+$(ECO_FLOW)/patch_list.tcl: $(ECO_FLOW)/diff.inputs
+	$(PYTHON) eco/netlist_diff.py $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(BASE_FLOW)/6_final.v \
+	  --libs $(LIBS) --work $(ECO_FLOW)/equiv --patch $@.new --report $(ECO_REPORTS)/netlist_diff.txt
+	mv $@.new $@
+
+# $(1) stage name, $(2) script, $(3) output database, $(4) threads if not NUM_CORES
+define eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	BIRA_FLOW_DIR=$(ECO_FLOW) BIRA_REPORTS=$(ECO_REPORTS) BIRA_ECO_START=$(BASE_FLOW)/6_final.odb \
+	  BIRA_ECO_PATCH=$(ECO_FLOW)/patch_list.tcl /usr/bin/time -f "stage $(1) %e s %M kB" -o $(ECO_LOGS)/$(1).time \
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(4),$(NUM_CORES)) -exit $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || { tail -40 $(ECO_LOGS)/$(1).log; rm -f $(3); exit 1; }
+	@cat $(ECO_LOGS)/$(1).time
+	$(CHECK_CELLS) --stage $(1) --report $(ECO_REPORTS)/cells_$(1).txt $(3)
+endef
+
+$(ECO_FLOW)/patch.inputs: $(ECO_FLOW)/patch_list.tcl FORCE
+	$(call record_inputs,$(BASE_FLOW)/6_final.odb $(ECO_FLOW)/patch_list.tcl eco/patch.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ROUTE_CORES))
+$(ECO_FLOW)/7_patch.odb: $(ECO_FLOW)/patch.inputs
+	$(call eco_stage,eco_patch,eco/patch.tcl,$@,$(ROUTE_CORES))
+
+eco-patch: $(ECO_FLOW)/7_patch.odb
+
+$(ECO_FLOW)/timing.inputs: $(ECO_FLOW)/7_patch.odb FORCE
+	$(call record_inputs,$(ECO_FLOW)/7_patch.odb $(ECO_FLOW)/7_patch.spef eco/timing.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ROUTE_CORES))
+$(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/timing.inputs
+	$(call eco_stage,eco_timing,eco/timing.tcl,$@,$(ROUTE_CORES))
+	$(PYTHON) scripts/slvt_share.py $@ | tee $(ECO_REPORTS)/final_slvt.txt
+
+ECO_LYT := $(ECO_FLOW)/klayout.lyt
+$(ECO_LYT): $(ECO_FLOW)/7_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+	  $(LIBS)/fakeram_256x128.lef $(LIBS)/fakeram_256x64.lef --reference-dir $(ECO_FLOW)
+$(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb $(ECO_LYT)
+	cd $(ECO_FLOW) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bira -rd in_def=7_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=7_final.new.gds \
+	  -rd tech_file=$(ECO_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	mv $(ECO_FLOW)/7_final.new.gds $@
+
+eco-timing: $(ECO_FLOW)/7_final.odb
+eco-gds: $(ECO_FLOW)/7_final.gds
+
+# Cell-list reports of every stage: release 1.1's, the reference synthesis and the ECO's
+ECO_CELLS := $(ECO)/cells
+BASE_STAGES := synth floorplan scan pdn gpl place tree cts grt route fill eco
+eco-cells: $(ECO_FLOW)/7_final.odb
+	rm -rf $(ECO_CELLS)
+	mkdir -p $(ECO_CELLS)
+	for stage in $(BASE_STAGES); do cp $(BASE_FLOW)/reports/cells_$$stage.txt $(ECO_CELLS)/; done
+	cp $(ECO_REPORTS)/cells_synth.txt $(ECO_CELLS)/cells_eco_synth.txt
+	cp $(ECO_REPORTS)/cells_eco_patch.txt $(ECO_REPORTS)/cells_eco_timing.txt $(ECO_CELLS)/
+	$(PYTHON) scripts/cell_summary.py --out $(ECO_REPORTS)/cells.rst \
+	  --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth eco_patch eco_timing) $(ECO_CELLS)
+
+# Sign-off of release 1.2: release 1.1 rebuilt with its own sign-off, the ECO on its
+# final database, the project's own checks on the ECO's final database, then the
+# signoff command on every check. Each own check runs even when another fails.
 SIGNOFF_OUT := build/signoff/bira
-signoff: $(FLOW_DIR)/6_final.gds
+comma := ,
+signoff: $(ECO_FLOW)/7_final.gds eco-cells
 	failed=""; \
-	$(PYTHON) scripts/check_floorplan.py --stage final $(FLOW_DIR)/6_final.odb || failed="$$failed floorplan"; \
-	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/6_final.odb || failed="$$failed slvt"; \
-	$(CHECK_CELLS) $(FLOW_DIR)/6_final.odb || failed="$$failed cells"; \
-	scripts/reset_x.sh > /dev/null || failed="$$failed reset-x"; \
-	SCAN_ENABLE_DEPTH=12 scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || failed="$$failed scan-shift"; \
+	$(PYTHON) scripts/check_floorplan.py --stage final $(ECO_FLOW)/7_final.odb || failed="$$failed floorplan"; \
+	$(PYTHON) scripts/slvt_share.py $(ECO_FLOW)/7_final.odb || failed="$$failed slvt"; \
+	$(CHECK_CELLS) $(ECO_FLOW)/7_final.odb || failed="$$failed cells"; \
+	DESIGN_JSON=eco/design.json scripts/reset_x.sh > /dev/null || failed="$$failed reset-x"; \
+	SCAN_ENABLE_DEPTH=12 scripts/scan_shift.sh $(ECO_FLOW)/7_final.odb || failed="$$failed scan-shift"; \
 	for corner in slow typical fast; do \
-	  $(PYTHON) scripts/clock_report.py $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --quiet --corner $$corner \
-	    --out $(REPORTS)/clock_final_$$corner.txt || failed="$$failed clock-report-$$corner"; \
+	  $(PYTHON) scripts/clock_report.py $(ECO_FLOW)/7_final.odb --spef $(ECO_FLOW)/7_final.spef --quiet --corner $$corner \
+	    --out $(ECO_REPORTS)/clock_final_$$corner.txt || failed="$$failed clock-report-$$corner"; \
 	done; \
-	$(PYTHON) scripts/cell_summary.py --out $(REPORTS)/cells.rst $(REPORTS) || failed="$$failed cell-summary"; \
 	signoff run signoff/bira.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
@@ -281,26 +393,53 @@ model-test:
 vectors-check:
 	$(PYTHON) model/gen_vectors.py --check
 
-bench:
-	scripts/run_bench.sh
+# the testbench of release 1.2 on its RTL, both patched copies
+BENCH_SOURCES = BENCH_DESIGN="$(ECO_RTL_FILES)" BENCH_TB=$(ECO_SRC)/tb
+bench: eco-src
+	$(BENCH_SOURCES) scripts/run_bench.sh
 
 # the bench's counter checks, seen to fail on vectors with wrong search counters
 bench-selftest: bench
-	! BENCH_ARGS=+case=smoke_miscounted scripts/run_bench.sh smoke
+	! $(BENCH_SOURCES) BENCH_ARGS=+case=smoke_miscounted scripts/run_bench.sh smoke
 	grep -q "but its search tree gives" build/bench/smoke.log
 	grep -q "but the cycle model gives" build/bench/smoke.log
 
-reset-x:
-	scripts/reset_x.sh
+# the bench's parity and revision checks, seen to fail on the patched RTL with a deliberate bug
+ECO_SELFTEST := $(ECO)/selftest
+ECO_SELFTEST_CASES := parity_flipped revision_zero
 
-signoff-function:
+eco-bench-selftest: bench
+	rm -rf $(ECO_SELFTEST)
+	for case in $(ECO_SELFTEST_CASES); do \
+	  mkdir -p $(ECO_SELFTEST)/$$case; \
+	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SELFTEST)/$$case/; \
+	  patch -s -p1 -d $(ECO_SELFTEST)/$$case --no-backup-if-mismatch < tests/cases/eco_$$case.patch \
+	    || { echo "error: tests/cases/eco_$$case.patch does not apply"; exit 1; }; \
+	  if BENCH_BUILD=$(ECO_SELFTEST)/$$case/bench BENCH_TB=$(ECO_SELFTEST)/$$case/tb \
+	    BENCH_DESIGN="$(addprefix $(ECO_SELFTEST)/$$case/rtl/,$(notdir $(ECO_RTL_FILES)))" scripts/run_bench.sh smoke apb; then \
+	    echo "error: the bench passes with tests/cases/eco_$$case.patch"; exit 1; \
+	  fi; \
+	  for test in smoke apb; do \
+	    grep -q "^BENCH FAIL" $(ECO_SELFTEST)/$$case/bench/$$test.log; \
+	  done; \
+	done
+	for test in smoke apb; do \
+	  grep -q "has even parity; every fuse word has odd parity" $(ECO_SELFTEST)/parity_flipped/bench/$$test.log; \
+	  grep -q "^ERROR.*LAST reads .* which has even parity" $(ECO_SELFTEST)/parity_flipped/bench/$$test.log; \
+	  grep -q "revision 0, but the design is revision 1" $(ECO_SELFTEST)/revision_zero/bench/$$test.log; \
+	done
+
+reset-x: eco-src
+	DESIGN_JSON=eco/design.json scripts/reset_x.sh
+
+signoff-function: eco-src
 	signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 early-gpl: $(FLOW_DIR)/4_gpl.odb
 	signoff run signoff/bira.toml --early $< --out build/signoff/early-gpl
 
 # the test command of the README, run by CI
-ci: model-test vectors-check check-scripts views-selftest bench bench-selftest signoff-function reset-x ci-flow early-gpl ci-scan
+ci: model-test vectors-check check-scripts views-selftest bench bench-selftest eco-bench-selftest signoff-function reset-x ci-flow early-gpl ci-scan
 
 # chains as stitched at global placement, and the check's own self-test
 ci-scan: $(FLOW_DIR)/4_gpl.odb

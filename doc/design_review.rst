@@ -151,3 +151,70 @@ The clock structure of release 1.1 (plan, Clock tree) was read in the same way, 
      - Minor
      - The plan gives both figures with the same derate and says that port budgets count from the midway mean.
      - Plan, Clock tree.
+
+The revised fuse words of release 1.2 (parity bit and revision field) were read in the same way, against the requirements, the changed specification and the plan's Result writer section alone. It gave eleven cases, and the specification (*Rangiroa-BIRA interface*) now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``rst_n`` alone with no traffic after it. STATUS.CORE_RESET clears only when the core's counters next arrive, and nothing said that they are sent when ``rst_n`` ends, so a read of PAIRS could give 0 or ``apb_pslverr`` for ever.
+     - Moderate
+     - The core sends its counters when it leaves reset. CORE_RESET clears from the fifth ``pclk`` edge after ``rst_n`` rises, or the seventh after ``presetn`` rises when both were asserted and that is later.
+     - Bench runs ``reset_core`` and ``apb``: after an 800 ns core reset with the link idle, CORE_RESET must clear within 2,000 ns, and PAIRS and LAST must then read 0 without ``apb_pslverr``. The fifth-edge bound is not timed, and no run releases ``rst_n`` after ``presetn``.
+   * - P2
+     - ``presetn`` alone with LAST at 0xA108BEEF. The counters were to return "shortly" after the reset, so a block that never sent them could not be failed.
+     - Minor
+     - The *core* registers read their values again once CORE_RESET clears, from the seventh ``pclk`` edge after ``presetn`` rises.
+     - Bench run ``reset_apb``: after each APB reset with the core running, PAIRS must read its value within 2,000 ns, then LAST, and the search counters where the bench knows them. The seventh-edge bound is not timed.
+   * - P3
+     - Pair 0x1234 has sent 0x00051234 when ``rst_n`` cuts it, and CONFIG is changed to SR = 0 and SC = 8 before it is sent again. Its new words are all column words, every word has odd parity, and a fuse programmer that keeps every repair word since the last status word burns a spare row that the pair does not have.
+     - Moderate
+     - The block marks no cut pair, so the specification gives the fuse programmer's rule: count back from each status word by its used counts (a pair-repair word counts 2) and discard every earlier repair word since the previous status word. Parity cannot show a cut.
+     - No test. The bench's fuse programmer sees the reset pin and drops the words that it holds when the core enters reset, so it never counts back.
+   * - P4
+     - ``rst_n`` falls while status word 0x80891234 is offered, and the word is taken at one of the edges before the core enters reset. PAIRS and LAST restart from 0 without it, so no register tells the collector whether to send the pair again.
+     - Moderate
+     - A pair whose status word was taken is reported, although the *core* registers may never show it. Only the fuse programmer's record of status words shows which pairs the collector must send again.
+     - Bench runs ``reset_core`` and ``reset_both``: a pair counts as reported once its status word is taken, also at the edges before the core enters reset, and only the pairs without one are sent again and checked. The resets fall at random points, so a status word at those edges is not forced.
+   * - P5
+     - LAST reads 0 after ``rst_n`` until the first status word. 0 has even parity, so software that checks the parity of every LAST value reports an error.
+     - Minor
+     - LAST reads 0 after ``rst_n`` until a status word is taken. 0 is not a status word and carries no parity.
+     - Every bench run checks the parity of each nonzero read of LAST and compares LAST with the last status word taken, or 0 after a core reset. Run ``apb`` expects 0 at power-up, and runs ``apb`` and ``reset_core`` after a long core reset.
+   * - P6
+     - After ``rst_n`` alone, SEARCH_CYCLES could still read the LIMIT of an earlier code 4 pair, because only PAIRS and LAST were said to restart from 0.
+     - Minor
+     - PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES restart from 0.
+     - No test. After a core reset the bench reads only PAIRS and LAST, and compares the search counters again only after the next search.
+   * - P7
+     - PARAMS on a block with eight lanes. Bits 31:16 were not given, so a full compare against 0x00000108 was not backed, and the same held for the unlisted bits of CONFIG, LIMIT and STATUS and the widths of the search counters.
+     - Minor
+     - Bits that the register table does not list read 0 and are ignored on write. SEARCH_CYCLES and SEARCH_CANDIDATES are 32 bits wide.
+     - No test. Run ``apb`` compares these registers under the masks of their fields and never writes ones to the unlisted bits of CONFIG or LIMIT.
+   * - P8
+     - A search that takes N cycles without a limit is run again with LIMIT = N. The search ends and the limit is reached in the same cycle, and both code 0 and code 4 fitted the text.
+     - Minor
+     - A search that would end in exactly LIMIT cycles is stopped with code 4 or 5, so under a limit codes 0 and 3 come only from a search shorter than LIMIT.
+     - No test. The limits of run ``limit`` lie far from the lengths of its searches, and the bench accepts code 0 or 3 with SEARCH_CYCLES equal to LIMIT.
+   * - P9
+     - For a search stopped by its limit, the cover given with code 4, and whether code 4 or 5 comes, depend on the search order, which the specification did not fix, so words such as 0x2040BEEF, 0x4111BEEF, 0xA108BEEF could not be predicted.
+     - Minor
+     - The order is the plan's, and the specification leaves the choice between codes 4 and 5 and the code 4 cover to the design. A code 4 cover repairs every fail within the spares left and follows Spare assignment.
+     - Bench runs ``limit`` and ``workload``: a pair stopped by its limit is judged by those rules (spare order and indices, pair repairs on shorts, used counts, every fail covered), with odd parity and SEARCH_CYCLES equal to LIMIT. The bench never takes code 5 there, because the reference model finds a cover well inside those limits.
+   * - P10
+     - ``fuse_ready`` held at 0 for five cycles with 0xA108BEEF offered. The text required stable data but did not forbid ``fuse_valid`` falling without a transfer, which frees ``fuse_data`` in the gap.
+     - Minor
+     - Once valid is 1, it stays 1 with the same data until the transfer, except at ``rst_n``.
+     - Every bench run: outside a core reset, ``fuse_valid`` falling without a transfer or any change of ``fuse_data`` while a word waits fails the run, with ``fuse_ready`` stalled at random.
+   * - P11
+     - LIMIT = 3 with a pair without fails. "Code 0 whatever the limit" for a pair with no row line contradicted "a limit below 5 always gives code 5".
+     - Minor
+     - A search stopped by a limit below 5 ends with code 5, and the limit does not affect a pair that runs no search.
+     - Bench runs ``limit`` and ``unrepairable``: a pair whose must-repair runs out of spares gives code 1 under LIMIT 1, and searching pairs give code 5 under limits of 1 to 4. No run sends a pair that leaves no row line under a limit below 5.

@@ -89,7 +89,7 @@ Every output comes straight from a flop. Every input goes into a flop through at
      - 
      - Scan chains. Chains 0 to 14 are clocked by ``clk``, chain 15 by ``pclk``
 
-A transfer on the fail or fuse link happens at a rising edge of ``clk`` at which both valid and ready are 1. Valid may rise without waiting for ready. The data must stay stable while valid is 1 and ready is 0.
+A transfer on the fail or fuse link happens at a rising edge of ``clk`` at which both valid and ready are 1. Valid may rise without waiting for ready. Once valid is 1, it stays 1 with the same data until the transfer. The one exception is ``rst_n``, at which ``fuse_valid`` falls without a transfer (see Resets) and the collector may withdraw its record.
 
 Fail stream
 -----------
@@ -117,6 +117,8 @@ Fuse words
 
 For every pair, the block sends its repair words and then exactly one status word. The words of one pair are sent together, and pairs are reported in the order in which they were received. The row words come first, in ascending spare index, then the column words in ascending spare index, then the status word.
 
+Every fuse word has odd parity. Its parity bit (bit 24 of a repair word, bit 16 of a status word) is set so that the XOR of all 32 bits of the word, parity bit included, is 1. An all-zero word, as a stuck or idle link would give, is therefore never a valid fuse word.
+
 .. list-table:: Repair word
    :header-rows: 1
    :widths: 15 85
@@ -129,8 +131,10 @@ For every pair, the block sends its repair words and then exactly one status wor
      - Pair repair: the line at *address* and the line at *address* + 1 take spares *index* and *index* + 1
    * - 28:26
      - Spare index (0 to 7)
-   * - 25:24
+   * - 25
      - 0
+   * - 24
+     - Parity
    * - 23:16
      - Row or column address (even for a pair repair)
    * - 15:0
@@ -150,10 +154,14 @@ For every pair, the block sends its repair words and then exactly one status wor
      - Spare rows used (0 to 8)
    * - 22:19
      - Spare columns used (0 to 8)
-   * - 18:16
+   * - 18:17
      - 0
+   * - 16
+     - Parity
    * - 15:0
      - ``fail_pair`` of the pair
+
+For example, the status word of a repaired pair 0x1234 that used one spare row and one spare column is 0x80881234 without its parity bit. Those 31 bits hold eight ones, so bit 16 is set and the word sent is 0x80891234. The repair word of row 5 at spare index 0 in the same pair, 0x00051234, already holds seven ones and is sent with bit 24 clear.
 
 .. list-table:: Result codes
    :header-rows: 1
@@ -191,7 +199,9 @@ Compaction
    The remaining row lines are those not repaired that still fail in a column not repaired. The remaining column lines are those not repaired in which a remaining row fails. If more than 32 of either remain, the result is code 2. Otherwise the remaining row lines are numbered 0 upwards in ascending address, and so are the remaining column lines, and fail matrix entry (*i*, *j*) is 1 when row line *i* fails in column line *j*.
 
 Search
-   When no row line remains, no search runs and the result is code 0 whatever the limit. Otherwise, for a set *R* of remaining row lines, the column lines needed are those in which a remaining row line outside *R* fails. *R* is a cover when the cost of *R* is at most SR' and the cost of its needed column lines is at most SC'. Its cost is the sum of the two. The result is the cover with the lowest cost and, among covers of equal cost, the one whose bit vector (bit *i* for row line *i*) is the lowest number. If no cover exists, the result is code 3. A nonzero search cycle limit stops the search after that many cycles with code 4 or 5. The first verdicts of a search take at least five cycles, so a limit below 5 always gives code 5.
+   When no row line remains, no search runs and the result is code 0 whatever the limit. Otherwise, for a set *R* of remaining row lines, the column lines needed are those in which a remaining row line outside *R* fails. *R* is a cover when the cost of *R* is at most SR' and the cost of its needed column lines is at most SC'. Its cost is the sum of the two. The result is the cover with the lowest cost and, among covers of equal cost, the one whose bit vector (bit *i* for row line *i*) is the lowest number. If no cover exists, the result is code 3. A nonzero search cycle limit stops the search after LIMIT cycles with code 4 or 5. A search that would end by itself in exactly LIMIT cycles is stopped as well, so under a limit codes 0 and 3 come only from a search shorter than LIMIT. For example, a search that reads 12 in SEARCH_CYCLES without a limit gives code 0 again with LIMIT 13, but code 4 with LIMIT 12. The first verdicts of a search take at least five cycles, so a search stopped by a limit below 5 always ends with code 5. The limit does not affect a pair that runs no search (codes 1 and 2, or no row line left).
+
+   Which row sets a stopped search has tried depends on the search order, which is the plan's (*Rangiroa-BIRA design plan*, Search) and is not fixed here. So for a stopped search the choice between codes 4 and 5, and the cover that comes with code 4, are left to the design. A code 4 cover still repairs every fail within SR' and SC', its words follow Spare assignment below, and the used counts match them.
 
 Spare assignment
    The repaired row lines are the must-repair row lines and the chosen *R*. Those of cost 2 take spare indices 0 and 1, 2 and 3, and so on, in ascending address. Those of cost 1 then take the next indices in ascending address. Columns are assigned alike with the must-repair column lines and the needed column lines. The used counts in the status word are the spares taken.
@@ -242,21 +252,23 @@ Every register is 32 bits wide, at a word address (``apb_paddr[1:0]`` is ignored
    * - 0x014
      - LAST
      - RO, core
-     - The last status word sent, 0 after ``rst_n``
+     - The last status word as sent, parity bit included. 0 after ``rst_n`` until a status word is taken. 0 is not a status word (bits 31:30 are not ``10``) and carries no parity
    * - 0x018
      - SEARCH_CYCLES
      - RO, core
-     - Cycles taken by the search of the pair of LAST. A search stopped by the cycle limit (code 4 or 5) reads exactly LIMIT, and a pair that runs no search reads 0
+     - [31:0] cycles taken by the search of the pair of LAST. A search stopped by the cycle limit (code 4 or 5) reads exactly LIMIT, and a pair that runs no search reads 0
    * - 0x01C
      - SEARCH_CANDIDATES
      - RO, core
-     - Candidate covers tested by the lanes in that search, without the final evaluation of the winning row set. A pair that runs no search reads 0
+     - [31:0] candidate covers tested by the lanes in that search, without the final evaluation of the winning row set. A pair that runs no search reads 0
    * - 0x020
      - PARAMS
      - RO
-     - [7:0] LANES, the number of evaluation lanes
+     - [7:0] LANES, the number of evaluation lanes. [15:8] REVISION, the design revision, which reads 1 (see Change history)
 
-Registers marked *core* are copies of the core's counters, which the core sends over whenever they change and after ``presetn`` ends. They change when a status word is taken at the fuse port. PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES change together, so values read between two status words belong to one pair. When no other status word was taken and no reset pin changed in the 300 ns before, the *core* registers show a status word's pair from the fifth ``pclk`` edge after the word is taken. A read of a *core* register while STATUS.CORE_RESET is 1 completes with ``apb_pslverr`` and reads 0. A write to a read-only register or any access to an unmapped offset completes with ``apb_pslverr`` and changes nothing (reads give 0).
+Bits that the table does not list read 0, and a write ignores them.
+
+Registers marked *core* are copies of the core's counters, which the core sends over whenever they change, when it leaves reset and after ``presetn`` ends. They change when a status word is taken at the fuse port. PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES change together, so values read between two status words belong to one pair. When no other status word was taken and no reset pin changed in the 300 ns before, the *core* registers show a status word's pair from the fifth ``pclk`` edge after the word is taken. A read of a *core* register while STATUS.CORE_RESET is 1 completes with ``apb_pslverr`` and reads 0. After a reset the counters arrive, and CORE_RESET clears, from the fifth ``pclk`` edge after ``rst_n`` rises or from the seventh after ``presetn`` rises. When both resets were asserted, the later of the two applies. Both clocks must be running. A write to a read-only register or any access to an unmapped offset completes with ``apb_pslverr`` and changes nothing (reads give 0).
 
 The figure ``candidates_per_cycle`` is SEARCH_CANDIDATES divided by SEARCH_CYCLES, taken over searches of at least 2,000 cycles, and must be at least 0.95 times LANES.
 
@@ -268,12 +280,31 @@ Resets
 Each reset must stay low for at least 40 ns (four ``pclk`` periods), alone or together, which covers both synchronizers and every handshake between the domains.
 
 ``rst_n`` alone
-   Every pair that has not had its status word taken is lost: records taken, pairs under analysis and words waiting to be sent are discarded. After reset, the first record taken starts a new pair. The collector must send every such pair again from its first record, and the fuse programmer must discard the repair words of a pair whose status word never came. The core asks for its configuration again, so new pairs wait until that transfer completes. PAIRS and LAST restart from 0.
+   Every pair that has not had its status word taken is lost: records taken, pairs under analysis and words waiting to be sent are discarded. A pair whose status word was taken is reported, also when that transfer came at one of the edges between the fall of ``rst_n`` and the entry into reset, although the *core* registers may never show it. So only the fuse programmer's record of status words shows which pairs were reported, and the collector must send every other pair again from its first record. After reset, the first record taken starts a new pair. The core asks for its configuration again, so new pairs wait until that transfer completes. PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES restart from 0.
+
+   The block marks no cut pair, and parity cannot show one because every word taken is whole. So the fuse programmer must find a cut pair's repair words from the status words alone. At each status word it counts back over the repair words taken since the previous status word, first the column words until their spares add up to the used column count, then the row words until theirs add up to the used row count (a pair-repair word counts 2). Those are the pair's words, and every earlier word since the previous status word belongs to a cut pair and must be discarded. For example, pair 0x1234 with SR = 2 and SC = 2 (the Example under Repair result) has sent 0x00051234 when ``rst_n`` cuts it. It is sent again after CONFIG was changed to SR = 0 and SC = 8, and gives 0x600A1234, 0x49071234, 0x4D091234, 0x500C1234 and the status word 0x80291234 (no rows, five columns). Counting back five column spares leaves 0x00051234, which is discarded.
 
 ``presetn`` alone
-   The registers return to their reset values (CONFIG 0, LIMIT 0, CONFIGURED clear), and this configuration is sent to the core. The core finishes the pairs that it holds with the values that they took at their first record, and no new pair starts until CONFIG is written. The core sends its counters again, so PAIRS and LAST read their current values shortly after the reset ends.
+   The registers return to their reset values (CONFIG 0, LIMIT 0, CONFIGURED clear), and this configuration is sent to the core. The core finishes the pairs that it holds with the values that they took at their first record, and no new pair starts until CONFIG is written. The core sends its counters again, so the *core* registers read their current values once STATUS.CORE_RESET clears (see Registers).
 
 Both together
-   The block starts as after power-up. Software must write CONFIG before pairs are taken.
+   The block starts as after power-up, whichever pin rises first. Software must write CONFIG before pairs are taken.
 
 In ``test_mode`` the resets reach the logic straight from the pins, without the synchronizers.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Revision
+     - Releases
+     - Change
+   * - 0
+     - 1.0, 1.1
+     - First design. Bits 25:24 of a repair word and bits 18:16 of a status word are 0, and PARAMS[15:8] reads 0
+   * - 1
+     - 1.2
+     - Parity bit in every fuse word (bit 24 of a repair word, bit 16 of a status word, also in LAST), and the REVISION field in PARAMS[15:8]. Nothing else seen at the ports or registers changes

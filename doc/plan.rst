@@ -220,7 +220,11 @@ The initial marking is A_free, B_free, next_A, turn_A, builder_free, matrix_free
 Result writer
 -------------
 
-At ``done_X`` the writer latches the chosen rows, the needed column lines, the costs and the result code. It marks the chosen lines in the must-repair maps, then scans each map twice with a priority encoder, first for composite lines and then for single ones, so the spare indices come out in the order that *Rangiroa-BIRA interface* specifies. Words go through a four-entry FIFO to the fuse port. After the status word is queued, the writer returns the merge tables and sends its counters to the register block.
+At ``done_X`` the writer latches the chosen rows, the needed column lines, the costs and the result code. It marks the chosen lines in the must-repair maps, then scans each map twice with a priority encoder, first for composite lines and then for single ones, so the spare indices come out in the order that *Rangiroa-BIRA interface* specifies. Words go through a two-entry FIFO to the fuse port. After the status word is queued, the writer returns the merge tables and sends its counters to the register block.
+
+Since revision 1 (release 1.2) every fuse word carries an odd parity bit, bit 24 of a repair word and bit 16 of a status word. The writer computes it where it forms the word that it pushes into the FIFO, as an XNOR over the word's other fields. From there on it is an ordinary bit of the word, held in the FIFO, the ``fuse_data`` port register, the writer's ``status_last``, the core link's copy for ``pclk`` and the LAST register. We compute it at the source for two reasons. It then covers the word all the way to the far side of the die, so a single bit that flips in the FIFO, in the port register or on the wire shows up as even parity at the fuse programmer. And no logic is added behind a port flop or on the ``fuse_ready`` side of the FIFO. Both were zero fields in release 1.1, but bit 24 of a status word holds a bit of its spare-row count and bit 16 of a repair word an address bit, so every holder of the word already had flops for them. The change therefore adds only the two parity trees in front of the FIFO and the REVISION field in the PARAMS read.
+
+The status word's parity comes from registers alone (result code, used counts and pair name). The repair word's parity also depends on the emitted address, whose low three bits come from the group's priority encoder late in the cycle. Ordered by arrival, its tree puts two XOR2 levels between the encoder and the push multiplexer, and five if it is not, at about 50 ps a level at SS (XOR2x1, RVT, fanout 2). On release 1.1's final database with its extracted parasitics, the flow's timer at SS gives the path from the group register through the encoder into bit 16 of the FIFO, which carries the same address bits, 460 ps of setup slack, so about 200 to 360 ps should remain at bit 24. The worst paths into both FIFO bits stay those of the write enable (291 ps at bit 16, 317 ps at bit 24), which the change does not touch. The measured slack after the ECO is given in the ECO's run record.
 
 Clocks, resets and crossings
 ----------------------------

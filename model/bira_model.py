@@ -1,6 +1,6 @@
 """Repair result of one pair: analyze(records, sr, sc, limit, pair).words gives its fuse words in order.
 check_cover(records, sr, sc, words, pair) lists the faults of a repair, estimate_cycles(result) the search effort,
-and candidate_range(result) the bounds that the search tree puts on SEARCH_CANDIDATES."""
+candidate_range(result) the bounds that the search tree puts on SEARCH_CANDIDATES, and params() the PARAMS value."""
 
 from dataclasses import dataclass, field
 
@@ -23,6 +23,13 @@ FIRST_VERDICT_CYCLES = 5
 # Search effort estimate
 LANES = 8
 LEVEL_ROWS = 3
+
+# PARAMS[15:8], 0 in releases 1.0 and 1.1
+REVISION = 1
+
+# Parity bit of a repair word and of a status word
+REPAIR_PARITY_BIT = 24
+STATUS_PARITY_BIT = 16
 
 
 @dataclass
@@ -62,13 +69,24 @@ def legal_config(sr, sc):
 
 # Word encoding
 
+def odd_parity(word):
+    return word.bit_count() % 2 == 1
+
+
+def with_parity(word, bit):
+    """The word with its parity bit set where the other 31 bits hold an even number of ones."""
+    return word if odd_parity(word) else word | 1 << bit
+
+
 def repair_word(kind, index, line, pair):
     composite = 1 if line.cost == 2 else 0
-    return (kind << 30) | (composite << 29) | (index << 26) | (line.address << 16) | (pair & 0xFFFF)
+    word = (kind << 30) | (composite << 29) | (index << 26) | (line.address << 16) | (pair & 0xFFFF)
+    return with_parity(word, REPAIR_PARITY_BIT)
 
 
 def status_word(code, rows_used, columns_used, pair):
-    return (2 << 30) | (code << 27) | (rows_used << 23) | (columns_used << 19) | (pair & 0xFFFF)
+    word = (2 << 30) | (code << 27) | (rows_used << 23) | (columns_used << 19) | (pair & 0xFFFF)
+    return with_parity(word, STATUS_PARITY_BIT)
 
 
 def decode_word(word):
@@ -76,14 +94,20 @@ def decode_word(word):
         "kind": word >> 30,
         "composite": (word >> 29) & 1,
         "index": (word >> 26) & 7,
-        "zero": (word >> 24) & 3,
+        "zero": (word >> 25) & 1,
+        "parity": (word >> REPAIR_PARITY_BIT) & 1,
         "address": (word >> 16) & 0xFF,
         "code": (word >> 27) & 7,
         "rows_used": (word >> 23) & 0xF,
         "columns_used": (word >> 19) & 0xF,
-        "status_zero": (word >> 16) & 7,
+        "status_zero": (word >> 17) & 3,
+        "status_parity": (word >> STATUS_PARITY_BIT) & 1,
         "pair": word & 0xFFFF,
     }
+
+
+def params(lanes=LANES):
+    return (REVISION << 8) | lanes
 
 
 # Lines
@@ -445,7 +469,9 @@ def check_cover(records, sr, sc, words, pair=None):
             faults.append(f"{word:08x}: not a repair word")
             continue
         if fields["zero"]:
-            faults.append(f"{word:08x}: bits 25:24 not zero")
+            faults.append(f"{word:08x}: bit 25 not zero")
+        if not odd_parity(word):
+            faults.append(f"{word:08x}: even parity")
         if pair is not None and fields["pair"] != pair & 0xFFFF:
             faults.append(f"{word:08x}: pair {fields['pair']:04x}, expected {pair & 0xFFFF:04x}")
         width = 2 if fields["composite"] else 1

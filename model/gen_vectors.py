@@ -95,6 +95,7 @@ class Case:
         if expect is not None and result.code != expect:
             raise ValueError(f"{self.name}: pair {pair:04x} gave code {result.code}, expected {expect}")
         for word in words:
+            assert model.odd_parity(word)
             self.entries.append((KIND_WORD << 316) | word)
 
         # Search counters: the cycle model's figures, and the spec's bounds on a search that ran to its end

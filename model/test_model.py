@@ -23,12 +23,12 @@ def words(cells, sr, sc, limit=0):
 
 def test_example():
     cells = {5: [9, 10, 11, 12], 40: [7], 41: [7]}
-    assert words(cells, 2, 2) == [0x00051234, 0x40071234, 0x80881234]
+    assert words(cells, 2, 2) == [0x00051234, 0x40071234, 0x80891234]
 
 
 def test_no_fails():
-    assert words({}, 3, 3) == [0x80001234]
-    assert analyze([(77, 0)], 3, 3, 0, PAIR).words == [0x80001234]
+    assert words({}, 3, 3) == [0x80011234]
+    assert analyze([(77, 0)], 3, 3, 0, PAIR).words == [0x80011234]
 
 
 def test_last_record_of_a_row():
@@ -46,7 +46,7 @@ def test_repeat_with_same_key_is_dropped():
     again = mask_of([3, 6, 9])
     assert model.record_key(41, first) == model.record_key(41, again) == (41, 3, 3, 9)
     assert model.kept_records([(41, first), (40, first), (41, again)]) == [(41, first), (40, first)]
-    assert analyze([(41, first), (40, first), (41, again)], 2, 2, 0, PAIR).words == [0x20281234, 0x81001234]
+    assert analyze([(41, first), (40, first), (41, again)], 2, 2, 0, PAIR).words == [0x21281234, 0x81001234]
 
 
 def test_repeat_differing_in_one_field_is_kept():
@@ -84,25 +84,25 @@ def test_code_1_cascade():
     cells = {100: [1, 2, 3], 110: [4, 5, 6], 120: [30], 130: [40], 140: [50]}
     assert words(cells, 2, 2) == [0x88001234]
     cells.pop(140)
-    assert words(cells, 2, 2) == [0x00641234, 0x046E1234, 0x401E1234, 0x44281234, 0x81101234]
+    assert words(cells, 2, 2) == [0x01641234, 0x046E1234, 0x411E1234, 0x44281234, 0x81111234]
 
 
 def test_code_2():
     cells = {3 * k: [3 * k] for k in range(33)}
     assert words(cells, 8, 3) == [0x90001234]
     cells.pop(96)
-    assert words(cells, 8, 3) == [0x98001234]
+    assert words(cells, 8, 3) == [0x98011234]
 
 
 def test_code_3():
-    assert words({1: [1], 2: [2], 3: [3]}, 1, 1) == [0x98001234]
+    assert words({1: [1], 2: [2], 3: [3]}, 1, 1) == [0x98011234]
 
 
 def test_code_5_at_limit_one():
-    assert words({10: [20], 30: [40]}, 4, 4, limit=1) == [0xA8001234]
+    assert words({10: [20], 30: [40]}, 4, 4, limit=1) == [0xA8011234]
     # Must-repair empties the matrix, so no search runs and the limit does not apply
     assert words({10: [1, 2, 3, 4, 5, 6]}, 4, 4, limit=1) == [0x000A1234, 0x80801234]
-    assert words({10: [20], 30: [40]}, 4, 4, limit=5) == [0x40141234, 0x44281234, 0x80101234]
+    assert words({10: [20], 30: [40]}, 4, 4, limit=5) == [0x41141234, 0x44281234, 0x80101234]
 
 
 def test_code_4_status_word():
@@ -112,11 +112,11 @@ def test_code_4_status_word():
 # Shorts
 
 def test_neighbor_short_by_search():
-    assert words({20: [3, 4, 5], 21: [3, 4, 5]}, 2, 3) == [0x20141234, 0x81001234]
+    assert words({20: [3, 4, 5], 21: [3, 4, 5]}, 2, 3) == [0x21141234, 0x81001234]
 
 
 def test_neighbor_short_near_misses():
-    assert words({21: [3, 4, 5], 22: [3, 4, 5], 90: [3]}, 2, 3) == [0x60041234, 0x48031234, 0x80181234]
+    assert words({21: [3, 4, 5], 22: [3, 4, 5], 90: [3]}, 2, 3) == [0x61041234, 0x48031234, 0x80191234]
     assert words({30: [6, 9], 31: [6, 10]}, 2, 3) == [0x001E1234, 0x041F1234, 0x81001234]
 
 
@@ -132,23 +132,23 @@ def test_bitline_pair_short():
 def test_column_pair_decided_before_must_repair():
     wide = [0, 1, 20, 21, 40, 41, 80, 81, 120]
     cells = {7: wide, 9: [120, 121], 11: [120, 121], 13: [120, 121]}
-    assert words(cells, 2, 4) == [0x00071234, 0x40781234, 0x44791234, 0x80901234]
+    assert words(cells, 2, 4) == [0x01071234, 0x41781234, 0x45791234, 0x80911234]
 
 
 def test_composite_first_in_spare_order():
     cells = {4: [7, 8], 50: [1, 2], 51: [1, 2], 99: [3]}
-    assert words(cells, 3, 1) == [0x20321234, 0x08041234, 0x40031234, 0x81881234]
+    assert words(cells, 3, 1) == [0x20321234, 0x08041234, 0x41031234, 0x81881234]
 
 
 # Ties
 
 def test_tie_prefers_columns():
-    assert words({9: [33]}, 1, 1) == [0x40211234, 0x80081234]
+    assert words({9: [33]}, 1, 1) == [0x41211234, 0x80081234]
 
 
 def test_tie_lowest_bit_vector():
     # Covers {20, 30} and {10, 40} cost the same, and 0b0110 is below 0b1001
-    assert words({10: [5], 20: [6], 30: [6], 40: [5]}, 2, 1) == [0x00141234, 0x041E1234, 0x40051234, 0x81081234]
+    assert words({10: [5], 20: [6], 30: [6], 40: [5]}, 2, 1) == [0x00141234, 0x051E1234, 0x41051234, 0x81091234]
 
 
 # Cover check
@@ -162,16 +162,78 @@ def test_cover_check_accepts_model_answer():
 @pytest.mark.parametrize("bad", [
     [0x00051234],
     [0x00051234, 0x40081234],
-    [0x08051234, 0x40071234],
+    [0x09051234, 0x40071234],
     [0x00051234, 0x40071234, 0x40071234],
-    [0x20051234, 0x40071234],
-    [0x00051235, 0x40071234],
+    [0x21051234, 0x40071234],
+    [0x01051235, 0x40071234],
+    [0x03051234, 0x40071234],
     [0x01051234, 0x40071234],
-    [0x00051234, 0xC0071234],
+    [0x00051234, 0x40071234, 0x00000000],
+    [0x00051234, 0xC1071234],
 ])
 def test_cover_check_rejects(bad):
     cells = {5: [9, 10, 11, 12], 40: [7], 41: [7]}
     assert check_cover(records(cells), 2, 2, bad, PAIR)
+
+
+# Parity and revision
+
+def test_parity_bit_positions():
+    # The example's status word holds an even number of ones without bit 16, and
+    # the neighbor-short row word an even number without bit 24
+    status = words({5: [9, 10, 11, 12], 40: [7], 41: [7]}, 2, 2)[-1]
+    assert status == 0x80891234 and model.decode_word(status)["status_parity"] == 1
+    repair = words({20: [3, 4, 5], 21: [3, 4, 5]}, 2, 3)[0]
+    assert repair == 0x21141234 and model.decode_word(repair)["parity"] == 1
+    # and these already hold an odd number, so their parity bit stays 0
+    assert words({5: [9, 10, 11, 12], 40: [7], 41: [7]}, 2, 2)[0] == 0x00051234
+    assert model.status_word(model.LIMIT_WITH_COVER, 0, 0, PAIR) == 0xA0001234
+
+
+def test_parity_leaves_other_fields():
+    # Clearing the parity bit gives the word of releases 1.0 and 1.1
+    line = model.Line(0x96, 2)
+    for pair in range(0, 1 << 16, 997):
+        for kind in (0, 1):
+            for index in range(0, 8, 2):
+                word = model.repair_word(kind, index, line, pair)
+                old = (kind << 30) | (1 << 29) | (index << 26) | (0x96 << 16) | pair
+                assert word & ~(1 << 24) == old
+        word = model.status_word(4, 8, 3, pair)
+        assert word & ~(1 << 16) == (2 << 30) | (4 << 27) | (8 << 23) | (3 << 19) | pair
+
+
+def test_all_zero_word_is_invalid():
+    assert not model.odd_parity(0)
+    assert check_cover([], 1, 1, [0], 0) == ["00000000: even parity"]
+    # Row 0, spare 0, pair 0 would be the all-zero word without its parity bit
+    result = analyze([(0, mask_of([1, 2, 3]))], 1, 2, 0, 0)
+    assert result.words == [0x01000000, 0x80810000]
+
+
+def test_every_word_has_odd_parity():
+    rng = random.Random(13)
+    seen = set()
+    legal = [(sr, sc) for sr in range(9) for sc in range(9) if model.legal_config(sr, sc)]
+    for _ in range(400):
+        sr, sc = rng.choice(legal)
+        cells = {}
+        for _ in range(rng.randint(0, 12)):
+            cells.setdefault(rng.randrange(256), []).append(rng.randrange(256))
+        limit = rng.choice([0, 0, 0, 1, 5])
+        pair = rng.getrandbits(16)
+        for word in analyze(records(cells), sr, sc, limit, pair).words:
+            assert word.bit_count() % 2 == 1
+            assert word & (1 << 25 if word >> 30 != 2 else 3 << 17) == 0
+            position = 16 if word >> 30 == 2 else 24
+            seen.add((word >> 30 == 2, word >> position & 1))
+    assert seen == {(False, 0), (False, 1), (True, 0), (True, 1)}
+
+
+def test_revision():
+    assert model.REVISION == 1
+    assert model.params() == 0x0108
+    assert model.params(6) == 0x0106
 
 
 # Search against enumeration

@@ -3,7 +3,7 @@
 #   scripts/run_bench.sh                 every test
 #   scripts/run_bench.sh smoke apb       some tests
 # BENCH_BUILD sets the build folder, BENCH_DESIGN replaces the design's files (a stand-in or a netlist),
-# and BENCH_ARGS adds plusargs to every run.
+# BENCH_TB the testbench folder, and BENCH_ARGS adds plusargs to every run.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -24,6 +24,7 @@ elif [ -f design.json ]; then
 else
   design=(rtl/*.sv)
 fi
+tb=${BENCH_TB:-tb}
 
 # The clock gate is a kit cell, simulated from the kit's own model
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -32,8 +33,8 @@ verilator --binary --timing --assert -j 4 \
   --timescale 1ns/1ps --top-module bira_tb --Mdir "$build/obj" -o bench \
   --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
-  "${design[@]}" tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv "$cells" \
-  tb/bira_tb_pkg.sv tb/bira_tb.sv > "$build/build.log" 2>&1 || {
+  "${design[@]}" "$tb/models/fakeram_256x128.sv" "$tb/models/fakeram_256x64.sv" "$cells" \
+  "$tb/bira_tb_pkg.sv" "$tb/bira_tb.sv" > "$build/build.log" 2>&1 || {
     grep -m 20 -E "^%Error" "$build/build.log" || tail -n 20 "$build/build.log"
     exit 1
   }

@@ -1,15 +1,26 @@
+# Release 1.2: release 1.1's final database with the fuse-word parity and revision
+# ECO. Release 1.1's own configuration is the one at its commit, which the base
+# build runs.
 include = "signoff/bira.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 patience = 4
 
-# the flow's folder; -D flow=... judges another build of it
+# the ECO's folder; -D eco=... judges another build of it
 [vars]
-flow = "build/flow"
+eco = "build/eco/flow"
 
+# the changed RTL's synthesis, with the flow's own settings
 [files]
-synth = "$flow/1_synth.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+synth = "$eco/1_synth.v"
+odb = "$eco/7_final.odb"
+gds = "$eco/7_final.gds"
+
+# Everything but the patch's own cells stays as release 1.1 left it
+[frozen]
+start = "build/base/build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_*"]
+reason = "eco_* are the cells that the patch adds for the parity bits and the revision field"
 
 # The kit's fakeram model ORs each write into the old word, which no real
 # single-port SRAM does; the stores rely on a plain overwrite.
