@@ -19,6 +19,15 @@ LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# release 1.1 rebuilt from its commit, and release 1.2's ECO on its final database
+BASE := $(BUILD)/base
+BASE_FLOW := $(BASE)/build/flow
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_LOGS := $(ECO_FLOW)/logs
+
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 VT := LVT RVT SLVT
@@ -177,22 +186,26 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(KLAYOUT_LYT)
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(FLOW_DIR)/6_final.new.gds $@
 
-# hand-off views of the final database, one openroad session a step: the layout
-# step writes the LEF, both netlists and the SPEF that the other steps read
+# hand-off views of the final database (release 1.2's ECO), one openroad session a
+# step: the layout step writes the LEF, both netlists and the SPEF that the other
+# steps read
 VIEWS := $(BUILD)/views
 HANDOFF := $(BUILD)/handoff
 VIEW_THREADS ?= 2
 RUN ?=
+FINAL_DB = $(ECO_FLOW)/7_final.odb
+FINAL_GDS = $(ECO_FLOW)/7_final.gds
+FINAL_SPEF = $(ECO_FLOW)/7_final.spef
 
 define view_step
 	@mkdir -p $(VIEWS) $(LOGS)
-	BIRA_VIEW_STEP=$(1) BIRA_VIEWS=$(VIEWS) /usr/bin/time -f "views $(1) %e s %M kB" -o $(LOGS)/views_$(1).time \
+	BIRA_VIEW_STEP=$(1) BIRA_VIEWS=$(VIEWS) BIRA_FINAL_DB=$(FINAL_DB) /usr/bin/time -f "views $(1) %e s %M kB" -o $(LOGS)/views_$(1).time \
 	  $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
 	  || { tail -20 $(LOGS)/views_$(1).log; exit 1; }
 	@cat $(LOGS)/views_$(1).time
 endef
 
-$(VIEWS)/bira_rc0.spef: $(FLOW_DIR)/6_final.odb flow/views.tcl flow/common.tcl
+$(VIEWS)/bira_rc0.spef: $(FINAL_DB) flow/views.tcl flow/common.tcl
 	$(call view_step,layout)
 $(VIEWS)/bira_%.lib: $(VIEWS)/bira_rc0.spef $(FLOW_SDC) constraints/func.sdc
 	$(call view_step,$*)
@@ -202,11 +215,12 @@ $(VIEWS)/bira_%.sdc: $(VIEWS)/bira_rc0.spef $(FLOW_SDC) constraints/func.sdc con
 VIEW_FILES := $(foreach corner,slow typical fast,$(VIEWS)/bira_$(corner).lib) $(VIEWS)/bira_func.sdc $(VIEWS)/bira_shift.sdc
 
 # the views check, then the hand-off folder with its manifest (RUN=name records the run)
-views: $(VIEW_FILES) $(FLOW_DIR)/6_final.gds
+views: $(VIEW_FILES) $(FINAL_GDS) eco-cells
 	$(PYTHON) scripts/check_views.py $(VIEWS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --libs $(LIBS) \
 	  | tee $(VIEWS)/check_views.txt
-	$(PYTHON) scripts/handoff.py --views $(VIEWS) --gds $(FLOW_DIR)/6_final.gds --database $(FLOW_DIR)/6_final.odb \
-	  --reports $(REPORTS) --record $(FLOW_DIR)/eco.inputs --run "$(RUN)" --out $(HANDOFF)
+	$(PYTHON) scripts/handoff.py --views $(VIEWS) --gds $(FINAL_GDS) --database $(FINAL_DB) \
+	  --reports $(ECO_CELLS) --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth eco_patch eco_timing) \
+	  --record $(ECO_FLOW)/timing.inputs --run "$(RUN)" --out $(HANDOFF)
 
 views-selftest:
 	$(PYTHON) scripts/check_views.py --selftest
@@ -254,11 +268,9 @@ clean:
 	rm -rf $(FLOW_DIR) $(LIBS) $(BUILD)/libs.inputs
 
 # Release 1.1, the start of the release 1.2 ECO: its commit exported from git and
-# built by its own Makefile, sign-off included. The stamp holds the commit, so the
-# base is rebuilt only when BASE_COMMIT changes.
+# built by its own Makefile to GDS, then its own sign-off. The stamps hold the
+# commit, so the base is rebuilt only when BASE_COMMIT changes.
 BASE_COMMIT := 640f67a24bbd6253a7d012ba2c39b6f6c465958d
-BASE := $(BUILD)/base
-BASE_FLOW := $(BASE)/build/flow
 BASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u FLOW_DIR \
   -u BIRA_LIBS -u BIRA_FLOW_DIR -u BIRA_REPORTS -u BIRA_PLATFORM -u BIRA_VT NUM_CORES=8
 
@@ -267,21 +279,24 @@ $(BUILD)/base.inputs: FORCE
 	@echo $(BASE_COMMIT) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: base.inputs"; fi
 
-$(BASE)/done: $(BUILD)/base.inputs
-	rm -rf $(BASE) $@
+$(BASE)/flow.done: $(BUILD)/base.inputs
+	rm -rf $(BASE)
 	mkdir -p $(BASE)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
 	@echo "base: release 1.1 at $(BASE_COMMIT), logs in $(BASE_FLOW)/logs"
-	cd $(BASE) && $(BASE_ENV) /usr/bin/time -f "base %e s %M kB" -o $(BUILD)/base.time \
-	  $(MAKE) signoff > $(BUILD)/base.log 2>&1 || { tail -30 $(BUILD)/base.log; exit 1; }
+	cd $(BASE) && $(BASE_ENV) /usr/bin/time -f "base flow %e s %M kB" -o $(BUILD)/base_flow.time \
+	  $(MAKE) gds > $(BUILD)/base.log 2>&1 || { tail -30 $(BUILD)/base.log; exit 1; }
+	cp $(BUILD)/base.inputs $@
+
+$(BASE)/done: $(BASE)/flow.done
+	cd $(BASE) && $(BASE_ENV) /usr/bin/time -f "base signoff %e s %M kB" -o $(BUILD)/base_signoff.time \
+	  $(MAKE) signoff > $(BUILD)/base_signoff.log 2>&1 || { tail -30 $(BUILD)/base_signoff.log; exit 1; }
 	cp $(BUILD)/base.inputs $@
 
 base: $(BASE)/done
 
 # Release 1.2 sources: the frozen RTL and testbench with the ECO's patches applied
 # to a copy. Files are rewritten only where their content changes.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
@@ -297,16 +312,13 @@ eco-src:
 	rm -rf $(ECO_SRC).new
 
 # Reference synthesis: the changed RTL through the flow's own synthesis recipe
-ECO_FLOW := $(ECO)/flow
-ECO_REPORTS := $(ECO_FLOW)/reports
-ECO_LOGS := $(ECO_FLOW)/logs
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory $(ECO_FLOW)/1_synth.v FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
 
 # The patch list: the logic difference between release 1.1's synthesis and the
 # reference synthesis, against the cells of release 1.1's final database
-$(ECO_FLOW)/diff.inputs: $(BASE)/done eco-synth FORCE
+$(ECO_FLOW)/diff.inputs: $(BASE)/flow.done eco-synth FORCE
 	$(call record_inputs,$(BASE_FLOW)/1_synth.v $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v eco/netlist_diff.py,)
 $(ECO_FLOW)/patch_list.tcl: $(ECO_FLOW)/diff.inputs
 	$(PYTHON) eco/netlist_diff.py $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(BASE_FLOW)/6_final.v \
@@ -369,7 +381,7 @@ eco-cells: $(ECO_FLOW)/7_final.odb
 # signoff command on every check. Each own check runs even when another fails.
 SIGNOFF_OUT := build/signoff/bira
 comma := ,
-signoff: $(ECO_FLOW)/7_final.gds eco-cells
+signoff: $(BASE)/done $(ECO_FLOW)/7_final.gds eco-cells
 	failed=""; \
 	$(PYTHON) scripts/check_floorplan.py --stage final $(ECO_FLOW)/7_final.odb || failed="$$failed floorplan"; \
 	$(PYTHON) scripts/slvt_share.py $(ECO_FLOW)/7_final.odb || failed="$$failed slvt"; \
@@ -465,16 +477,16 @@ cells-summary:
 PICTURE ?= runs/bira_plan.png
 PICTURE_TITLE ?= bira final database
 picture:
-	@test -f $(FLOW_DIR)/6_final.odb || { echo "error: no final database in $(FLOW_DIR)"; exit 1; }
-	$(PYTHON_EXE) scripts/layout_picture.py --plan $(FLOW_DIR)/6_final.odb $(PICTURE) --title "$(PICTURE_TITLE)"
+	@test -f $(FINAL_DB) || { echo "error: no final database $(FINAL_DB)"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py --plan $(FINAL_DB) $(PICTURE) --title "$(PICTURE_TITLE)"
 
 # worst slack at each group of ports in each mode, for the integration notes: one session
 # for each mode and corner, on the final database and its extracted parasitics
 PORT_SLACK := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(REPORTS)/ports_$(mode)_$(corner).txt))
-$(REPORTS)/ports_%.txt: $(FLOW_DIR)/6_final.odb flow/port_slack.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+$(REPORTS)/ports_%.txt: $(FINAL_DB) flow/port_slack.tcl flow/common.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(LOGS)
 	BIRA_PORT_MODE=$(word 1,$(subst _, ,$*)) BIRA_PORT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  BIRA_PORT_SPEF=$(FLOW_DIR)/6_final.spef BIRA_PORT_OUT=$@.new \
+	  BIRA_PORT_SPEF=$(FINAL_SPEF) BIRA_FINAL_DB=$(FINAL_DB) BIRA_PORT_OUT=$@.new \
 	  $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/port_slack.tcl > $(LOGS)/ports_$*.log 2>&1 \
 	  || { tail -20 $(LOGS)/ports_$*.log; exit 1; }
 	mv $@.new $@

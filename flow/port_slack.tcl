@@ -45,7 +45,8 @@ foreach file [liberty_files $corner] {
 if {!$conditions} { error "no clock gate arc condition found in the $corner sequential libraries" }
 read_liberty $libs_dir/fakeram_256x128.lib
 read_liberty $libs_dir/fakeram_256x64.lib
-read_db $flow_dir/6_final.odb
+set final_db [expr {[info exists ::env(BIRA_FINAL_DB)] ? $::env(BIRA_FINAL_DB) : "$flow_dir/6_final.odb"}]
+read_db $final_db
 utl::teeStringBegin
 read_spef $spef
 set mismatches [regexp -all -line {^\[WARNING STA-16} [utl::teeStringEnd]]
@@ -69,7 +70,7 @@ set groups {
 }
 
 set report [open $::env(BIRA_PORT_OUT) w]
-puts $report "Port slack of $flow_dir/6_final.odb, mode $mode, corner $corner, parasitics $spef"
+puts $report "Port slack of $final_db, mode $mode, corner $corner, parasitics $spef"
 puts $report "group      dir  ports  setup_ps  setup_port          hold_ps  hold_port"
 set covered {}
 foreach {name direction patterns} $groups {

@@ -18,6 +18,9 @@ proc read_corner_libraries {kit_corner} {
   read_liberty $libs_dir/fakeram_256x64.lib
 }
 
+# the final database that BIRA_FINAL_DB names, else the flow's own
+set final_db [expr {[info exists ::env(BIRA_FINAL_DB)] ? $::env(BIRA_FINAL_DB) : "$flow_dir/6_final.odb"}]
+
 proc microns {box} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.4f [expr {double($value) / $dbu}]}]
@@ -25,7 +28,7 @@ proc microns {box} {
 
 # abstract, netlists and parasitics
 if {$step eq "layout"} {
-  read_db $flow_dir/6_final.odb
+  read_db $final_db
   write_abstract_lef -bloat_occupied_layers $views_dir/bira.lef
   write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $views_dir/bira.v
   write_verilog -include_pwr_gnd $views_dir/bira_lvs.v
@@ -62,7 +65,7 @@ if {$step eq "layout"} {
 # gets the slow clock-to-output, which hides hold at the top
 if {$step in {slow typical fast}} {
   read_corner_libraries [dict get {slow SS typical TT fast FF} $step]
-  read_db $flow_dir/6_final.odb
+  read_db $final_db
   read_spef $views_dir/bira_rc0.spef
   set ::clock_tree_built 1
 
@@ -88,7 +91,7 @@ if {$step in {slow typical fast}} {
 # the reference pins of the port budgets resolved
 if {$step in {func shift}} {
   read_corner_libraries SS
-  read_db $flow_dir/6_final.odb
+  read_db $final_db
   read_spef $views_dir/bira_rc0.spef
   set ::clock_tree_built 1
   read_sdc constraints/$step.sdc

@@ -69,6 +69,7 @@ def main():
     parser.add_argument("--database", type=Path, required=True, help="the final database that the views come from")
     parser.add_argument("--reports", type=Path, required=True, help="folder holding the stages' cells_<stage>.txt")
     parser.add_argument("--record", type=Path, help="the input record of the stage that wrote the database")
+    parser.add_argument("--stages", help="stages whose cell-list reports are handed off, in flow order")
     parser.add_argument("--run", default="", help="name of the flow run in the run table")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -82,7 +83,8 @@ def main():
         sources.append((name, path, purpose))
     sys.path.insert(0, str(ROOT / "scripts"))
     from cell_summary import STAGES
-    for stage in STAGES:
+    stages = args.stages.split(",") if args.stages else STAGES
+    for stage in stages:
         path = args.reports / f"cells_{stage}.txt"
         if not path.is_file():
             sys.exit(f"handoff: FAIL {path} is missing")
@@ -97,7 +99,7 @@ def main():
     shutil.rmtree(staging, ignore_errors=True)
     # the summary refuses a stage without a report, an unparsed report and any cell off the list
     (staging / "reports").mkdir(parents=True)
-    summary = subprocess.run([sys.executable, str(ROOT / "scripts" / "cell_summary.py"), "--stages", ",".join(STAGES),
+    summary = subprocess.run([sys.executable, str(ROOT / "scripts" / "cell_summary.py"), "--stages", ",".join(stages),
                               "--out", str(staging / "reports" / "cells.rst"), str(args.reports)],
                              capture_output=True, text=True)
     if summary.returncode != 0:
