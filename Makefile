@@ -44,7 +44,7 @@ export NUM_CORES
 
 FORCE:
 
-.PHONY: base eco-src eco-bench-selftest eco-synth eco-patch eco-timing eco-gds eco-cells pins port-slack ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
+.PHONY: base eco-src eco-bench-selftest eco-synth eco-patch eco-route eco-timing eco-gds eco-cells pins port-slack ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
 all: place
 
 # Stage input records. Each holds the hashes of a stage's inputs and is
@@ -219,7 +219,7 @@ views: $(VIEW_FILES) $(FINAL_GDS) eco-cells
 	$(PYTHON) scripts/check_views.py $(VIEWS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --libs $(LIBS) \
 	  | tee $(VIEWS)/check_views.txt
 	$(PYTHON) scripts/handoff.py --views $(VIEWS) --gds $(FINAL_GDS) --database $(FINAL_DB) \
-	  --reports $(ECO_CELLS) --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth eco_patch eco_timing) \
+	  --reports $(ECO_CELLS) --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth $(ECO_STAGES)) \
 	  --record $(ECO_FLOW)/timing.inputs --run "$(RUN)" --out $(HANDOFF)
 
 views-selftest:
@@ -337,14 +337,22 @@ define eco_stage
 endef
 
 $(ECO_FLOW)/patch.inputs: $(ECO_FLOW)/patch_list.tcl FORCE
-	$(call record_inputs,$(BASE_FLOW)/6_final.odb $(ECO_FLOW)/patch_list.tcl eco/patch.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ROUTE_CORES))
+	$(call record_inputs,$(BASE_FLOW)/6_final.odb $(ECO_FLOW)/patch_list.tcl eco/patch.tcl $(CLOCKED_TCL) $(FLOW_SDC),)
 $(ECO_FLOW)/7_patch.odb: $(ECO_FLOW)/patch.inputs
-	$(call eco_stage,eco_patch,eco/patch.tcl,$@,$(ROUTE_CORES))
+	$(call eco_stage,eco_patch,eco/patch.tcl,$@)
 
-eco-patch: $(ECO_FLOW)/7_patch.odb
+$(ECO_FLOW)/eco_route.inputs: $(ECO_FLOW)/7_patch.odb FORCE
+	$(call record_inputs,$(ECO_FLOW)/7_patch.odb eco/route.tcl $(CLOCKED_TCL),threads $(ROUTE_CORES))
+$(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/eco_route.inputs
+	$(call eco_stage,eco_route,eco/route.tcl,$@,$(ROUTE_CORES))
 
-$(ECO_FLOW)/timing.inputs: $(ECO_FLOW)/7_patch.odb FORCE
-	$(call record_inputs,$(ECO_FLOW)/7_patch.odb $(ECO_FLOW)/7_patch.spef eco/timing.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ROUTE_CORES))
+$(ECO_FLOW)/eco_fill.inputs: $(ECO_FLOW)/7_route.odb FORCE
+	$(call record_inputs,$(ECO_FLOW)/7_route.odb eco/fill.tcl $(CLOCKED_TCL),)
+$(ECO_FLOW)/7_fill.odb: $(ECO_FLOW)/eco_fill.inputs
+	$(call eco_stage,eco_fill,eco/fill.tcl,$@)
+
+$(ECO_FLOW)/timing.inputs: $(ECO_FLOW)/7_fill.odb FORCE
+	$(call record_inputs,$(ECO_FLOW)/7_fill.odb $(ECO_FLOW)/7_fill.spef eco/timing.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ROUTE_CORES))
 $(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/timing.inputs
 	$(call eco_stage,eco_timing,eco/timing.tcl,$@,$(ROUTE_CORES))
 	$(PYTHON) scripts/slvt_share.py $@ | tee $(ECO_REPORTS)/final_slvt.txt
@@ -361,20 +369,23 @@ $(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb $(ECO_LYT)
 	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
 	mv $(ECO_FLOW)/7_final.new.gds $@
 
+eco-patch: $(ECO_FLOW)/7_patch.odb
+eco-route: $(ECO_FLOW)/7_route.odb
 eco-timing: $(ECO_FLOW)/7_final.odb
 eco-gds: $(ECO_FLOW)/7_final.gds
 
 # Cell-list reports of every stage: release 1.1's, the reference synthesis and the ECO's
 ECO_CELLS := $(ECO)/cells
 BASE_STAGES := synth floorplan scan pdn gpl place tree cts grt route fill eco
+ECO_STAGES := eco_patch eco_route eco_fill eco_timing
 eco-cells: $(ECO_FLOW)/7_final.odb
 	rm -rf $(ECO_CELLS)
 	mkdir -p $(ECO_CELLS)
 	for stage in $(BASE_STAGES); do cp $(BASE_FLOW)/reports/cells_$$stage.txt $(ECO_CELLS)/; done
 	cp $(ECO_REPORTS)/cells_synth.txt $(ECO_CELLS)/cells_eco_synth.txt
-	cp $(ECO_REPORTS)/cells_eco_patch.txt $(ECO_REPORTS)/cells_eco_timing.txt $(ECO_CELLS)/
+	for stage in $(ECO_STAGES); do cp $(ECO_REPORTS)/cells_$$stage.txt $(ECO_CELLS)/; done
 	$(PYTHON) scripts/cell_summary.py --out $(ECO_REPORTS)/cells.rst \
-	  --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth eco_patch eco_timing) $(ECO_CELLS)
+	  --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth $(ECO_STAGES)) $(ECO_CELLS)
 
 # Sign-off of release 1.2: release 1.1 rebuilt with its own sign-off, the ECO on its
 # final database, the project's own checks on the ECO's final database, then the

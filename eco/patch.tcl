@@ -1,6 +1,6 @@
 # Functional ECO on release 1.1's final database: the logic difference of the changed
-# RTL goes in as new cells beside cells that stay where they are, and only the nets
-# whose pins changed are routed again
+# RTL goes in as new cells beside cells that stay where they are, and the nets whose
+# pins changed lose their wires and get global routes
 
 source flow/clocked.tcl
 read_libraries
@@ -206,27 +206,5 @@ puts $report [join [lsort $rerouted] \n]
 close $report
 global_route -end_incremental
 
-# The router can find no access point on a pin beside a new cell (DRT-1231), on a
-# net that was not touched. That net loses its wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1} message]} break
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  set pin [get_pins $pin_name]
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  puts "eco: no access to $pin_name, so [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement
-
 report_stage eco_patch
 save_stage 7_patch.odb
-write_verilog $flow_dir/7_patch.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/7_patch.spef

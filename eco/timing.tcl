@@ -36,7 +36,7 @@ proc load_extracted {database spef} {
   read_sdc constraints/flow.sdc
 }
 
-load_extracted 7_patch.odb 7_patch.spef
+load_extracted 7_fill.odb 7_fill.spef
 
 proc slacks {label} {
   set line "eco timing: $label"
