@@ -341,10 +341,13 @@ $(ECO_FLOW)/patch.inputs: $(ECO_FLOW)/patch_list.tcl FORCE
 $(ECO_FLOW)/7_patch.odb: $(ECO_FLOW)/patch.inputs
 	$(call eco_stage,eco_patch,eco/patch.tcl,$@)
 
+# The ECO's detailed routing still walks the whole die and holds all of it: at 12
+# threads it took 28 GB and was killed beside another job, so it runs at 8
+ECO_ROUTE_CORES ?= 8
 $(ECO_FLOW)/eco_route.inputs: $(ECO_FLOW)/7_patch.odb FORCE
-	$(call record_inputs,$(ECO_FLOW)/7_patch.odb eco/route.tcl $(CLOCKED_TCL),threads $(ROUTE_CORES))
+	$(call record_inputs,$(ECO_FLOW)/7_patch.odb eco/route.tcl $(CLOCKED_TCL),threads $(ECO_ROUTE_CORES))
 $(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/eco_route.inputs
-	$(call eco_stage,eco_route,eco/route.tcl,$@,$(ROUTE_CORES))
+	$(call eco_stage,eco_route,eco/route.tcl,$@,$(ECO_ROUTE_CORES))
 
 $(ECO_FLOW)/eco_fill.inputs: $(ECO_FLOW)/7_route.odb FORCE
 	$(call record_inputs,$(ECO_FLOW)/7_route.odb eco/fill.tcl $(CLOCKED_TCL),)
@@ -352,9 +355,9 @@ $(ECO_FLOW)/7_fill.odb: $(ECO_FLOW)/eco_fill.inputs
 	$(call eco_stage,eco_fill,eco/fill.tcl,$@)
 
 $(ECO_FLOW)/timing.inputs: $(ECO_FLOW)/7_fill.odb FORCE
-	$(call record_inputs,$(ECO_FLOW)/7_fill.odb $(ECO_FLOW)/7_fill.spef eco/timing.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ROUTE_CORES))
+	$(call record_inputs,$(ECO_FLOW)/7_fill.odb $(ECO_FLOW)/7_fill.spef eco/timing.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ECO_ROUTE_CORES))
 $(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/timing.inputs
-	$(call eco_stage,eco_timing,eco/timing.tcl,$@,$(ROUTE_CORES))
+	$(call eco_stage,eco_timing,eco/timing.tcl,$@,$(ECO_ROUTE_CORES))
 	$(PYTHON) scripts/slvt_share.py $@ | tee $(ECO_REPORTS)/final_slvt.txt
 
 ECO_LYT := $(ECO_FLOW)/klayout.lyt

@@ -50,9 +50,11 @@ proc slacks {label} {
 slacks "after the patch"
 
 # Hold aims at +3 ps and setup at +5 ps: this timer reads sign-off's figures within
-# 1 ps once the SDC follows the extraction
+# 1 ps once the SDC follows the extraction. Buffers, which need another detailed
+# route over the whole die, go in only where the swaps leave hold below 0 ps.
 set hold_target 3.0
 set setup_target 5.0
+set buffer_target 0.0
 
 # a master of the restricted list only, which the restricted Liberty holds
 proc listed_master {name} {
@@ -238,7 +240,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-if {[sta::worst_slack_cmd min] < $hold_limit} {
+if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
   remove_fillers
   set connections [dict create]
   foreach net [$block getNets] {
