@@ -134,7 +134,7 @@ The clock structure of release 1.1 (plan, Clock tree) was read in the same way, 
    * - C4
      - The 10 ps hold margin covers 99% of the measured gap between placement estimates and sign-off, so about 136 of the 13,565 near-critical endpoints can be optimistic by more, and an RVT swap gains nothing on a cell that is already RVT.
      - Moderate
-     - The tail is left to the ECO stage, which times the extracted database, where the flow's timer matched sign-off within 0.4 ps on route-5. On route-8 a port input path had no cell left to slow (its input buffer already RVT) and failed sign-off by 0.2 ps; the ECO now swaps such a path's capturing register to RVT where that raises its hold. The same paths read 6.4 ps lower in the flow's timer than in sign-off on route-8, a gap that was not traced.
+     - The tail is left to the ECO stage, which times the extracted database, where the flow's timer matched sign-off within 0.4 ps on route-5. On route-8 a port input path had no cell left to slow (its input buffer already RVT) and failed sign-off by 0.2 ps; the ECO now swaps such a path's capturing register to RVT where that raises its hold. The same paths read 6.4 ps lower in the flow's timer than in sign-off on route-8. The gap was traced to the port budgets' reference register, which the ECO stage picked when it read the constraints before the extraction (runs/timer-1.rst). Release 1.2's timing round reads the constraints after the extraction and agrees with sign-off within 1 ps.
      - Sign-off's hold at SS, TT and FF on route-6; on route-8, signoff-8a (-0.2 ps at FF) and signoff-8 (+1.4 ps) (runs/route-8.rst).
    * - C5
      - An ICGx1 gives 48 ps of output slew at 3 fF and 62 ps at 4 fF at SS, so a small gate that drives its registers without a buffer passes the 60 ps limit only up to about three registers.
