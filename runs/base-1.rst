@@ -63,4 +63,11 @@ The final database is the same file as route-8's, byte for byte, and so are the 
 Sign-off
 --------
 
-SIGNOFF_BASE
+The exported commit's own ``make signoff`` ran its project checks and ``signoff run signoff/bira.toml`` (signoff-base1). Every own check passed (floorplan, SLVT share 8.0%, cell list, four-state reset, scan shift, clock report at SS, TT and FF, cell-list summary of the twelve stages), and the verdict was
+
+::
+
+   SIGNOFF PASS bira: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+
+Against signoff-8 (runs/signoff.csv of commit 640f67a and its full report), 100 of the 101 figures in the report are equal, among them setup +28.5 ps at SS, hold +5.4/+6.3/+1.4 ps at SS/TT/FF, 55.38 mW, IR drop 1.24% on the worse rail, 531,472 um of wire and 702,342 vias. The one that differs is the RTL simulation's run time (14.4 s in signoff-8, 18.9 s here). The check counts differ by two: the lock check has nothing to compare in the exported folder, which has no locked copies beside it, and the record check, which signoff-8 wrote rather than compared, passed here. This closes release 1.1's note that its build had been made in two steps: one build of its commit gives the same database and the same sign-off figures.

@@ -205,6 +205,33 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 0 (GRT)
      - 0 router markers
      - 19,476 at global route (61,365 cells placed)
+   * - timer-1
+     - 2eb96c6
+     - timing only, on route-8's fill and final databases: the ECO stage's timer against sign-off's, traced to the order of constraints and extraction (runs/timer-1.rst)
+     - +28.4 (SS, with the extraction read first; +37.1 before)
+     - 0
+     - +5.4 / +1.4 (with the extraction read first; - / -4.6 before)
+     - 
+     - 
+     - 
+   * - base-1
+     - 2eb96c6
+     - GDS and sign-off, commit 640f67a exported and built by its own Makefile as the start of release 1.2; the same final database as route-8, byte for byte; detailed route 2 h 7 min on 12 threads (runs/base-1.rst)
+     - +28.5 (sign-off)
+     - 0
+     - +5.4 / +1.4 (sign-off)
+     - 0 (GRT)
+     - 0 router markers
+     - 19,476 at global route (61,365 cells placed)
+   * - eco-1
+     - 2eb96c6 with eco/rtl.patch
+     - patch of base-1's final database, 92 cells added and 19 removed, 187 nets to route; detailed routing not closed: 1,152 markers after its first pass (24 min on 8 threads), stopped in the second (runs/eco-1.rst)
+     - 
+     - 
+     - 
+     - 
+     - 1,152 router markers after the first pass
+     - 
 
 Function runs
 -------------
@@ -304,8 +331,15 @@ Whole ``signoff run signoff/bira.toml`` runs. Slack is sign-off's own, from its 
      - 1.11% VDD, 1.24% VSS
      - 0
      - PASS: 28 passed, pending list empty; recorded in runs/signoff.csv
+   * - signoff-base1
+     - base-1, release 1.1 rebuilt from commit 640f67a, its own configuration
+     - +28.5
+     - +1.4
+     - 1.11% VDD, 1.24% VSS
+     - 0
+     - PASS: 28 passed; lock not applicable in the exported folder; record 20 of 20; 100 of signoff-8's 101 figures equal, the other a run time
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2eb96c6, the RTL of every run from place-2 on. The outline that 56% utilization and sides of 1.5:1 give is a die of 150.336 x 224.640 um (33,771 um²), with a core of 146.016 x 220.320 um. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 2eb96c6, the RTL of every run from place-2 on. The outline that 56% utilization and sides of 1.5:1 give is a die of 150.336 x 224.640 um (33,771 um²), with a core of 146.016 x 220.320 um. A later RTL change needs a reason from a report, a review or a failing test. Release 1.2's change (fuse-word parity and the revision field) is made as an ECO: the frozen RTL stays, and ``eco/rtl.patch`` is applied to a copy.

@@ -1,0 +1,132 @@
+eco-1: fuse-word parity and the revision field, by ECO on release 1.1
+=====================================================================
+
+eco-1 makes release 1.2's functional change on release 1.1's final database (base-1, runs/base-1.rst) without a new layout. The change (*Rangiroa-BIRA interface*, Change history) gives every fuse word an odd parity bit and reads the design revision in PARAMS[15:8]. The RTL and testbench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which the Makefile applies to copies of ``rtl/`` and ``tb/``, and the ECO is a sequence of scripted stages in ``eco/``, each saving its database in ``build/eco/flow``.
+
+Reference synthesis and the difference
+--------------------------------------
+
+The patched RTL went through the flow's own synthesis recipe (``make eco-synth``): 57,695 cells against release 1.1's 56,734, with the same 11,852 registers and clock gates by name. Synthesis maps unchanged logic differently from one run to the next, so ``eco/netlist_diff.py`` compares the two netlists endpoint by endpoint. It hashes the structure of each endpoint's cone (register data and clock-gate enables, macro inputs, outputs), read through buffers, and gives every endpoint whose structure differs to Yosys's equivalence pass, with the registers, macros and ports as shared inputs, in six runs side by side:
+
+::
+
+   endpoints 12912, 4898 of them mapped differently, 4893 of those proved equal
+   endpoints changed 5
+     u_regs.apb_prdata[8]$_SDFFE_PP0P_/D
+     u_writer.fifo_word_q[0][16]$_DFFE_PP_/D
+     u_writer.fifo_word_q[0][24]$_DFFE_PP_/D
+     u_writer.fifo_word_q[1][16]$_DFFE_PP_/D
+     u_writer.fifo_word_q[1][24]$_DFFE_PP_/D
+   cells to add 92
+   synthesized cells left without a load 19
+
+These are the five registers whose next state the change alters: the two FIFO entries' bits 24 and 16, where the parity bit enters the word, and bit 8 of the APB read data, where PARAMS reads the revision. No register is added or removed. Every holder of a fuse word downstream of the FIFO (the port register, ``status_last``, the core link's copy and LAST) already had flops for bits 24 and 16, since both bits carry data in release 1.1 (a bit of the status word's spare-row count and an address bit of a repair word), and only their source changes. So no scan flop is added, no chain changes and no clock sink is added.
+
+The patch list (``build/eco/flow/patch_list.tcl``, written by ``eco/netlist_diff.py``) rebuilds the five cones from the reference netlist. It stops wherever a net of the same structure exists in release 1.1's synthesis and its driver is still in the final database, so the new cells read 77 existing driver pins: registers, input buffers and shared logic. The 92 new cells are named ``eco_1`` to ``eco_92``: 34 XOR2 and XNOR2 cells for the two parity trees and 58 cells of the write multiplexers and the PARAMS read, all from the restricted list. The 19 cells that drove the five registers' old data inputs and read nothing else are removed.
+
+Stages
+------
+
+The stages run one after another from ``make eco-gds``, each in an OpenROAD session of its own with the restricted libraries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+     - What it does
+   * - patch
+     - ``eco/patch.tcl``
+     - ``7_patch.odb``
+     - reads release 1.1's final database, removes the fill, locks every cell, adds the patch's cells and connections, removes the cells that nothing reads, places the new cells at the centre of what they connect to and legalizes them, destroys the wires of every net whose pins changed, and routes those nets globally in incremental mode
+   * - route
+     - ``eco/route.tcl``
+     - ``7_route.odb``
+     - detailed routing among the wires that stay
+   * - fill
+     - ``eco/fill.tcl``
+     - ``7_fill.odb``, ``7_fill.spef``
+     - fill and extraction
+   * - timing
+     - ``eco/timing.tcl``
+     - ``7_final.odb``, ``7_final.spef``
+     - the timing round at SS, TT and FF on the extraction, with buffers and another route only for a hold miss
+
+The patch stage took 53 s. Its lines:
+
+::
+
+   eco: 92 cells added, 5 endpoints reconnected
+   eco: 19 cells removed
+   eco: 187 nets to route
+   total displacement         39.9 u
+   max displacement            1.4 u
+   delta HPWL                    0 %
+
+No cell of the start moved (the stage stops if one does). The 187 nets are the 92 new cells' output nets and 95 existing nets whose pins changed: the nets that the new cells read and those that lost a load with the removed cells. The design has about 62,600 nets, so this is 0.3% of them.
+
+Detailed routing did not close. Three attempts were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Threads
+     - Result
+   * - A
+     - 12
+     - killed by the kernel's out-of-memory killer at 40% of the first pass (28.2 GB), while release 1.1's sign-off ran beside it; 395 markers at that point
+   * - B
+     - 8
+     - pin access of the whole design 4 min 28 s (38,812 groups), first pass 24 min 12 s (28.8 GB) with 1,152 markers, second pass stopped at 60% after 12 min with 1,054
+   * - C
+     - 8
+     - as B with two free sites beside each new cell instead of one, and a marker report after every pass (ATTEMPT_C)
+
+The router walks the whole die in every pass, although only 187 nets lack wires, and each pass took about as long as the fourth pass of a full route. Attempt B's markers after the first pass, by layer:
+
+::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0      7      0      3      0
+   EOL                  0     11      0      4      0      1      0      0
+   Metal Spacing      338    528      0     15      0      2      0      0
+   Recheck              0     15      0     15      0     10      0      1
+   Short                0     48      2     36      1      6      0      3
+   eolKeepOut           0     81      0     16      0      9      0      0
+
+Most are M1 and M2 spacing, which on this kit's cells belongs to pin access, so the first suspect is a new cell beside a routed cell whose pin access was routed without it. Of the new cells' 184 sides, 35 had the single free site of padding and 26 two sites. Attempt B ended before the router wrote its marker report, so where the markers lie was not seen; attempt C writes one after each pass. Release 1.1's full route needed 112 min, and at this rate the ECO route would need most of that again, against the aim of 30 min.
+
+
+Timing
+------
+
+The timing round (``eco/timing.tcl``) has not run on eco-1, since routing did not close. It was tried on release 1.1's final database (route-8) in place of the patched one, with 4 threads, to try its load order and swap rules. With the extraction read before the constraints (runs/timer-1.rst) it read sign-off's figures of signoff-8 within 0.7 ps:
+
+::
+
+   eco timing: after the patch, slow setup 28.5 hold 5.4, typical setup 137.8 hold 6.3, fast setup 199.7 hold 1.4 ps
+   eco timing: hold round 1, 2 cells to RVT
+   eco timing: hold round 1, 0 registers to RVT kept, 2 taken back
+   eco timing: hold round 2, 0 cells to RVT
+   eco timing: 7 hold buffers
+   eco timing: 14 nets to route
+
+Both register swaps were taken back, because the worst hold over each register's D, SI and SE pins at SS, TT and FF did not rise, and buffers then went in for the endpoints under the 3 ps target. That trial's route was stopped in its first pass to free memory. Since then the buffer round runs only where hold is below 0 ps, because its route is another pass over the whole die.
+
+The parity path was not timed on the patched database. The plan's estimate (Result writer) stands until it is.
+
+
+Sign-off
+--------
+
+Sign-off of release 1.2 did not run, since there is no routed database. ``signoff/bira.toml`` holds its configuration: ``[frozen]`` against release 1.1's final database, keeping ports, pins, pin order, outline, placement and clock tree, with the patch's cells as exceptions, and ``equiv`` and ``rtl`` against the reference synthesis and the patched RTL. The removed cells and the fill that gives way to new cells may need exceptions of their own once the check has run.
+
+Not run or not met
+------------------
+
+- Detailed routing of the patch, and so fill, extraction, the timing round, GDS, sign-off and the release.
+- The markers' places and cause (attempt C reports them).
+- The buffer round and its incremental route to the end.
+- A run of the whole sequence, base and ECO, on a fresh clone.
