@@ -174,13 +174,12 @@ for {set pass 0} {$pass < 10 && [llength $unplaced]} {incr pass} {
 }
 if {[llength $unplaced]} { error "eco: [llength $unplaced] new cells connect to nothing placed" }
 
-# A new cell beside a routed cell meets that cell's pin access as it was routed
-# without it: with one free site on either side, eco-1's first route found 1,152
-# markers, most of them M1 and M2 spacing. New cells keep two sites free.
+# A new cell that abuts a routed cell can leave that cell's pins without an access
+# point (DRT-1231), so new cells keep a site free on either side
 set new_names {}
 foreach inst $::eco_added { lappend new_names [$inst getName] }
 if {[llength $new_names]} {
-  set_placement_padding -instances [get_cells $new_names] -left 2 -right 2
+  set_placement_padding -instances [get_cells $new_names] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }

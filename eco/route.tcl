@@ -6,7 +6,7 @@ load_clocked_stage 7_patch.odb
 # The router can find no access point on a pin beside a new cell (DRT-1231), on a
 # net that was not touched. That net loses its wires too, and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports_dir/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1} message]} break
+  if {![catch {detailed_route -output_drc $reports_dir/eco_route_drc.rpt -verbose 1} message]} break
   if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
     error $message
   }

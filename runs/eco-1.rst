@@ -82,7 +82,7 @@ Detailed routing did not close. Three attempts were made:
      - pin access of the whole design 4 min 28 s (38,812 groups), first pass 24 min 12 s (28.8 GB) with 1,152 markers, second pass stopped at 60% after 12 min with 1,054
    * - C
      - 8
-     - as B with two free sites beside each new cell instead of one, and a marker report after every pass (ATTEMPT_C)
+     - as B with two free sites beside each new cell instead of one: first pass 25 min 1 s (28.5 GB) with 1,153 markers, 338 of them M1 spacing as in B; stopped at the start of the second pass
 
 The router walks the whole die in every pass, although only 187 nets lack wires, and each pass took about as long as the fourth pass of a full route. Attempt B's markers after the first pass, by layer:
 
@@ -96,7 +96,17 @@ The router walks the whole die in every pass, although only 187 nets lack wires,
    Short                0     48      2     36      1      6      0      3
    eolKeepOut           0     81      0     16      0      9      0      0
 
-Most are M1 and M2 spacing, which on this kit's cells belongs to pin access, so the first suspect is a new cell beside a routed cell whose pin access was routed without it. Of the new cells' 184 sides, 35 had the single free site of padding and 26 two sites. Attempt B ended before the router wrote its marker report, so where the markers lie was not seen; attempt C writes one after each pass. Release 1.1's full route needed 112 min, and at this rate the ECO route would need most of that again, against the aim of 30 min.
+Most are M1 and M2 spacing, which on this kit's cells belongs to pin access, so the first suspect is a new cell beside a routed cell whose pin access was routed without it. Of the new cells' 184 sides, 35 had the single free site of padding and 26 two sites. Attempt B ended before the router wrote its marker report, so where the markers lie was not seen. Attempt C moved every new cell's neighbours a site further off and left the count where it was (1,153 against 1,152, and the same 338 on M1), so the new cells' neighbours are not the cause. The router's option for a marker report after each pass wrote none, and it was taken out again, as was the second free site.
+
+A control followed: release 1.1's final database, with its fill removed and nothing else changed, routed again by the same command at 12 threads for one pass. It gave 862 markers, all of them spacing, and the same wire length as before (531,472 um):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 862.
+   Viol/Layer          M1     M2     M3
+   Metal Spacing      336    521      5
+
+So about three quarters of the ECO's markers are the router's reading of the unchanged database, which sign-off's routing check passes (its DRC run was not read for them), and the patch adds about 290 (the shorts, line-end and cut-spacing markers and a few spacing ones). The flavour swaps of release 1.1's ECO stage are not the cause, since the kit's LEF gives the three flavours of a cell the same shapes on every layer but the threshold implants. Whether the router clears its own markers on the unchanged database, and how long that takes, was not seen before the session ended. Release 1.1's full route needed 112 min, and at this rate the ECO route would need most of that again, against the aim of 30 min.
 
 
 Timing
