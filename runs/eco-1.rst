@@ -3,6 +3,17 @@ eco-1: fuse-word parity and the revision field, by ECO on release 1.1
 
 eco-1 makes release 1.2's functional change on release 1.1's final database (base-1, runs/base-1.rst) without a new layout. The change (*Rangiroa-BIRA interface*, Change history) gives every fuse word an odd parity bit and reads the design revision in PARAMS[15:8]. The RTL and testbench changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which the Makefile applies to copies of ``rtl/`` and ``tb/``, and the ECO is a sequence of scripted stages in ``eco/``, each saving its database in ``build/eco/flow``.
 
+Bench
+-----
+
+The bench of release 1.2 is release 1.1's with ``eco/tb.patch`` applied, and the vectors come from the changed model (``model/gen_vectors.py``). Its difference from release 1.1's bench:
+
+- Added: every word transferred on the fuse port is checked for odd parity (``fuse word ... has even parity; every fuse word has odd parity``), and every nonzero read of LAST likewise. Both count the words and reads they check, and the final checks fail if either count is 0.
+- Added: the power-up read of PARAMS, in every run, checks REVISION (``PARAMS reads ..., revision 0, but the design is revision 1``) and that LANES is 8.
+- Changed, because the specification gave the fields a new meaning: the bench's own probe pairs (tests ``apb`` and ``reset_*``) build their expected words with the parity bit, and two zero-field checks of a pair stopped by its limit now cover bit 25 of a repair word and bits 18:17 of a status word, where they covered 25:24 and 18:16. With the old checks, ``limit`` fails on the patched RTL.
+
+Each added check was seen to fail once on a bad input, a patch of the patched RTL whose first lines say 'deliberate test bug' (``make eco-bench-selftest``, in CI): ``tests/cases/eco_parity_flipped.patch`` inverts the parity bit in the port register (``smoke`` and ``apb`` fail on the parity of fuse words and of LAST), and ``tests/cases/eco_revision_zero.patch`` reads revision 0 (both fail on the revision). The parity bug sits in the port register because the writer's own assertion on the parity of each queued word would stop a simulation earlier. On the patched RTL the bench passes its 12 runs, and sign-off's function checks pass: bench 16 of 16 items, coverage, and mutants with the survivors 4 and 91 of release 1.1. Not checked by the bench: LAST of 0 (which has no parity), PARAMS after ``presetn`` alone and PARAMS[31:16].
+
 Reference synthesis and the difference
 --------------------------------------
 
