@@ -6,7 +6,7 @@ base-1 is release 1.1's build made again from its own commit, as the start datab
 Run
 ---
 
-The run was started as ``make base`` in the working copy, with 8 threads a stage and 12 for detailed routing, as the exported Makefile sets them. Its first attempt was stopped in detailed routing. A dry run (``make -n``) of a later ECO target, started 34 minutes after the base, still runs the lines that call ``make``, so it began a second build of the base in the same folder and a second detailed route of the same database, and the kernel's out-of-memory killer ended the first route (26.8 GB) after 1,464 s. The second ``make`` found every stage before routing up to date by its input records and carried the build through routing, fill, the ECO stage and GDS, then into its sign-off. No stage ran twice to completion, and the routed database comes from one detailed route. The stamps that the Makefile writes after each step, ``build/base/flow.done`` and ``build/base/done``, were written by hand with the same content, since the build that finished was not the Makefile's own recipe but the one that the dry run had started.
+The run was started as ``make base`` in the working copy, with the base rule that commit 9062e1c holds, with 8 threads a stage and 12 for detailed routing, as the exported Makefile sets them. Its first attempt was stopped in detailed routing. A dry run (``make -n``) of a later ECO target, started 34 minutes after the base, still runs the lines that call ``make``, so it began a second build of the base in the same folder and a second detailed route of the same database, and the kernel's out-of-memory killer ended the first route (26.8 GB) after 1,464 s. The second ``make`` found every stage before routing up to date by its input records and carried the build through routing, fill, the ECO stage and GDS, then into its sign-off. No stage ran twice to completion, and the routed database comes from one detailed route. The stamps that the Makefile writes after each step, ``build/base/flow.done`` and ``build/base/done``, were written by hand with the same content, since the build that finished was not the Makefile's own recipe but the one that the dry run had started.
 
 .. list-table:: Stage times
    :header-rows: 1

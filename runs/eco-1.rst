@@ -77,7 +77,7 @@ The patch stage took 53 s. Its lines:
 
 No cell of the start moved (the stage stops if one does). The 187 nets are the 92 new cells' output nets and 95 existing nets whose pins changed: the nets that the new cells read and those that lost a load with the removed cells. The design has about 62,600 nets, so this is 0.3% of them.
 
-Detailed routing did not close. Three attempts were made:
+Detailed routing did not close. Three attempts were made, A with the scripts of commit ec9dc92, B of commit 0fa8280 and C of commit 86a0433:
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +109,7 @@ The router walks the whole die in every pass, although only 187 nets lack wires,
 
 Most are M1 and M2 spacing, which on this kit's cells belongs to pin access, so the first suspect is a new cell beside a routed cell whose pin access was routed without it. Of the new cells' 184 sides, 35 had the single free site of padding and 26 two sites. Attempt B ended before the router wrote its marker report, so where the markers lie was not seen. Attempt C moved every new cell's neighbours a site further off and left the count where it was (1,153 against 1,152, and the same 338 on M1), so the new cells' neighbours are not the cause. The router's option for a marker report after each pass wrote none, and it was taken out again, as was the second free site.
 
-A control followed: release 1.1's final database, with its fill removed and nothing else changed, routed again by the same command at 12 threads for one pass. It gave 862 markers, all of them spacing, and the same wire length as before (531,472 um):
+A control followed, from a scratch script that is not kept (read the database, remove the fill, ``detailed_route -droute_end_iter 1``): release 1.1's final database, with its fill removed and nothing else changed, routed again by the same command at 12 threads for one pass. It gave 862 markers, all of them spacing, and the same wire length as before (531,472 um):
 
 ::
 

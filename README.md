@@ -2,7 +2,7 @@
 
 Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. The MBIST collector streams the faulty rows of one subarray pair at a time into it, and it sends the fuse programmer the cheapest repair with the pair's spare rows and columns. It is one flat block, `bira`, on ASAP7 with the yield-approved restricted cell list, at 1.0 GHz at SS (0.63 V, 100 C), with eight fakeram macros and 52,487 logic cells. Release 1.1 is route-8, a fresh clone's build of commit `c3e5f02` with its ECO stage run again at commit `3e86f3e` (RTL of `2eb96c6`): SIGNOFF PASS with 28 checks passed in signoff-8, recorded at commit `640f67a`, and `signoff run signoff/bira.toml --release` on that commit ended SIGNOFF PASS with 29 checks, its record check 20 of 20 (runs/release-1.1.rst). Against release 1.0 it has a clock tree designed from the clock gates, a third shorter, with its leaves bounded in span, the SRAM clocks joined where their input paths allow, a scan enable built as a timed tree, 17% fewer hold buffers, and the same outline, pins, macros and RTL. Two earlier candidates were not released: route-6 (SIGNOFF PASS in signoff-6, its release run never finished and its build is gone) and route-7 (signoff-7a failed the clock-pin slew on one leaf).
 
-Release 1.2 adds an odd parity bit to every fuse word and the design revision to PARAMS (*Rangiroa-BIRA interface*, Change history), made as an ECO on release 1.1's final database. It is not made yet. The specification, the reference model and its vectors, the RTL and bench patches in `eco/`, the netlist difference and the ECO's stages are in, and release 1.1 was rebuilt from its commit to the same database and the same sign-off figures (base-1). The patch went into that database (eco-1: 92 cells added, 19 removed, 187 nets to route), but its detailed routing has not closed: 1,152 router markers after the first pass, which took 24 minutes over the whole die. So the signed-off design is still release 1.1, whose RTL and bench are `rtl/` and `tb/` as they stand, while the Makefile's `make signoff` and `signoff/bira.toml` now serve release 1.2 and fail until its routing closes.
+Release 1.2 adds an odd parity bit to every fuse word and the design revision to PARAMS (*Rangiroa-BIRA interface*, Change history), made as an ECO on release 1.1's final database. It is not made yet. The specification, the reference model and its vectors, the RTL and bench patches in `eco/`, the netlist difference and the ECO's stages are in, and release 1.1 was rebuilt from its commit to the same database and the same sign-off figures (base-1). The patch went into that database (eco-1: 92 cells added, 19 removed, 187 nets to route), but its detailed routing has not closed: 1,152 router markers after the first pass, which took 24 minutes over the whole die. A control reroute of release 1.1's unchanged database gave 862 of the same kind, so most of them come from routing the finished database again rather than from the patch (runs/eco-1.rst). So the signed-off design is still release 1.1, whose RTL and bench are `rtl/` and `tb/` as they stand, while the Makefile's `make signoff` and `signoff/bira.toml` now serve release 1.2 and fail until its routing closes.
 
 | Release | Commit | Database | Verdict | Setup SS | Hold FF | IR drop | Power | `clk` insertion SS |
 |---|---|---|---|---|---|---|---|---|
