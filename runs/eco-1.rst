@@ -95,7 +95,7 @@ Detailed routing did not close. Three attempts were made, A with the scripts of 
      - 8
      - as B with two free sites beside each new cell instead of one: first pass 25 min 1 s (28.5 GB) with 1,153 markers, 338 of them M1 spacing as in B; stopped at the start of the second pass
 
-The router walks the whole die in every pass, although only 187 nets lack wires, and each pass took about as long as the fourth pass of a full route. Attempt B's markers after the first pass, by layer:
+The router walks the whole die in every pass, although only 187 nets lack wires, and each pass took about as long as one of the first four passes of release 1.1's full route (17 to 27 minutes on 12 threads). Attempt B's markers after the first pass, by layer:
 
 ::
 
@@ -107,7 +107,7 @@ The router walks the whole die in every pass, although only 187 nets lack wires,
    Short                0     48      2     36      1      6      0      3
    eolKeepOut           0     81      0     16      0      9      0      0
 
-Most are M1 and M2 spacing, which on this kit's cells belongs to pin access, so the first suspect is a new cell beside a routed cell whose pin access was routed without it. Of the new cells' 184 sides, 35 had the single free site of padding and 26 two sites. Attempt B ended before the router wrote its marker report, so where the markers lie was not seen. Attempt C moved every new cell's neighbours a site further off and left the count where it was (1,153 against 1,152, and the same 338 on M1), so the new cells' neighbours are not the cause. The router's option for a marker report after each pass wrote none, and it was taken out again, as was the second free site.
+Most are M1 and M2 spacing, which on this kit's cells is mostly pin access, so the first suspect was a new cell beside a routed cell whose pin access was routed without it. Of the new cells' 184 sides, 35 had the single free site of padding and 26 two sites. Attempt B ended before the router wrote its marker report, so where the markers lie was not seen. Attempt C moved every new cell's neighbours a site further off and left the count where it was (1,153 against 1,152, and the same 338 on M1), so the new cells' neighbours are not the cause. The router's option for a marker report after each pass wrote none, and it was taken out again, as was the second free site.
 
 A control followed, from a scratch script that is not kept (read the database, remove the fill, ``detailed_route -droute_end_iter 1``): release 1.1's final database, with its fill removed and nothing else changed, routed again by the same command at 12 threads for one pass. It gave 862 markers, all of them spacing, and the same wire length as before (531,472 um):
 
