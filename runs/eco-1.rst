@@ -117,7 +117,19 @@ A control followed, from a scratch script that is not kept (read the database, r
    Viol/Layer          M1     M2     M3
    Metal Spacing      336    521      5
 
-So about three quarters of the ECO's markers are the router's reading of the unchanged database, which sign-off's routing check passes (its DRC run was not read for them), and the patch adds about 290 (the shorts, line-end and cut-spacing markers and a few spacing ones). The flavour swaps of release 1.1's ECO stage are not the cause, since the kit's LEF gives the three flavours of a cell the same shapes on every layer but the threshold implants. Whether the router clears its own markers on the unchanged database, and how long that takes, was not seen before the session ended. Release 1.1's full route needed 112 min, and at this rate the ECO route would need most of that again, against the aim of 30 min.
+So about three quarters of the ECO's markers are the router's reading of the unchanged database, which sign-off's routing check passes (its DRC run was not read for them), and the patch adds about 290 (the shorts, line-end and cut-spacing markers and a few spacing ones). The flavour swaps of release 1.1's ECO stage are not the cause, since the kit's LEF gives the three flavours of a cell the same shapes on every layer but the threshold implants. Its second pass (20 min) left all 862 where they were, so the router does not clear them itself. Its marker report shows that every one of them involves a clock net, most of them a clock net's M1 or M2 shape beside a supply rail:
+
+::
+
+   430 Metal Spacing M2  clock net and VDD or VSS
+   268 Metal Spacing M1  clock net and VDD or VSS
+   115 Metal Spacing M1, M2  clock net and a signal net
+    36 Metal Spacing M1, M2  two clock nets
+     8 Metal Spacing M1  one clock net
+     5 Metal Spacing M3  clock net and another net
+   413 distinct nets, for example clknet_0_u_adjacency.pair_clk (13), clknet_0_clk (9)
+
+The clock nets are the tree's own (``clknet_*``, ``clkbal_*``), so the next thing to read is how a new routing session treats the tree's wires and pins on M1 and M2 against the rails, against how the first route and sign-off's routing check treat them (the clock tree's layers are M4 to M7). Release 1.1's full route needed 112 min, and at this rate the ECO route would need most of that again, against the aim of 30 min.
 
 
 Timing

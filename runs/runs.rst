@@ -234,12 +234,12 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 
    * - route-c1
      - 2eb96c6
-     - control: base-1's final database, fill removed and nothing else changed, routed again for one pass (12 threads, 24 min) (runs/eco-1.rst)
+     - control: base-1's final database, fill removed and nothing else changed, routed again for two passes (12 threads, 24 and 20 min); every marker involves a clock net (runs/eco-1.rst)
      - 
      - 
      - 
      - 
-     - 862 router markers (M1 336, M2 521, M3 5, all spacing)
+     - 862 router markers after each pass (M1 336, M2 521, M3 5, all spacing)
      - 
 
 Function runs

@@ -105,7 +105,7 @@ Open, or met only in part:
 - Hold at FF is +1.4 ps in sign-off, on the capture pipeline's input registers behind the `fail_*` pins. The worst is the scan input of `u_capture.b_pair[10]`, whose RVT flavour mended its D pin's hold, since release 1.1's ECO stage checks a register swap only on the pin that failed. Release 1.2's timing round checks every swap on the register's D, SI and SE pins at SS, TT and FF; tried on route-8's final database it took both of its register swaps back, and the SI pin stayed at +1.4 ps (runs/eco-1.rst).
 - Five sign-off figures moved the wrong way within their limits against release 1.0 (see the aims table): static IR drop on both rails, `func` port-register skew and setup at TT and FF.
 - The scan enable tree names its buffers' nets like the buffers, which the fill stage renames (353 nets).
-- Incremental detailed routing has not been shown closing on this design. Release 1.1's ECO buffers run only below -20 ps of hold (runs/route-3.rst, section ECO), a leaf split on route-7 did not converge (runs/route-7.rst), and release 1.2's patch of 187 nets left 1,152 markers after the router's first pass over the whole die, most of them M1 and M2 spacing (runs/eco-1.rst). A third attempt with more room beside the new cells gave the same count, and a control that routed release 1.1's final database again with no change gave 862 markers in its first pass, all M1 and M2 spacing, where sign-off's routing check passes. So most of the markers are the router's reading of the unchanged database, not the patch's. Where they lie was not seen. Release 1.2's timing round adds buffers only for a hold miss, since each of its routes is such a pass over the whole die.
+- Incremental detailed routing has not been shown closing on this design. Release 1.1's ECO buffers run only below -20 ps of hold (runs/route-3.rst, section ECO), a leaf split on route-7 did not converge (runs/route-7.rst), and release 1.2's patch of 187 nets left 1,152 markers after the router's first pass over the whole die, most of them M1 and M2 spacing (runs/eco-1.rst). A third attempt with more room beside the new cells gave the same count, and a control that routed release 1.1's final database again with no change gave 862 markers in its first pass, all M1 and M2 spacing, where sign-off's routing check passes, and its second pass left all of them. Every one of them involves a clock net of the tree, most often beside a supply rail. So most of the markers are the router's reading of the unchanged database, not the patch's, and how a new routing session treats the tree's wires is the next thing to read. Release 1.2's timing round adds buffers only for a hold miss, since each of its routes is such a pass over the whole die.
 - `scan_en` is timed against `clk`. A tester that launches it from `pclk` would see the `pclk` chain's enable hold about 5 ps lower at FF, an estimate that was not run.
 - Mutant survivors 4 (argued equivalent) and 91 (visible only after 67 million search cycles, no test) remain (runs/mutants-2.rst).
 
