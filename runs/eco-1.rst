@@ -160,6 +160,6 @@ Not run or not met
 ------------------
 
 - Detailed routing of the patch, and so fill, extraction, the timing round, GDS, sign-off and the release.
-- The markers' places and cause (attempt C reports them).
+- The cause of the router's markers on the clock nets, which the control shows on the unchanged database.
 - The buffer round and its incremental route to the end.
 - A run of the whole sequence, base and ECO, on a fresh clone.
