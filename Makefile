@@ -342,8 +342,8 @@ $(ECO_FLOW)/7_patch.odb: $(ECO_FLOW)/patch.inputs
 	$(call eco_stage,eco_patch,eco/patch.tcl,$@)
 
 # The ECO's detailed routing still walks the whole die and holds all of it: at 12
-# threads it took 28 GB and was killed beside another job, so it runs at 8
-ECO_ROUTE_CORES ?= 8
+# threads it took 29 GB (eco-2), so nothing else of that size may run beside it
+ECO_ROUTE_CORES ?= 12
 $(ECO_FLOW)/eco_route.inputs: $(ECO_FLOW)/7_patch.odb FORCE
 	$(call record_inputs,$(ECO_FLOW)/7_patch.odb eco/route.tcl $(CLOCKED_TCL),threads $(ECO_ROUTE_CORES))
 $(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/eco_route.inputs
