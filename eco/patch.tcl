@@ -81,7 +81,6 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
-remove_fillers
 set places [dict create]
 set locked {}
 foreach inst [$block getInsts] {
@@ -173,6 +172,41 @@ for {set pass 0} {$pass < 10 && [llength $unplaced]} {incr pass} {
   set unplaced $still
 }
 if {[llength $unplaced]} { error "eco: [llength $unplaced] new cells connect to nothing placed" }
+
+# The fill stays where it is but for the rows around each new cell's first place,
+# two rows up and down and 2 um to either side, where the detailed placer may then
+# put it; the fill stage fills what the new cells leave free. With all of the fill
+# taken out here, the fill stage's inserts slowed to a crawl after some 75,000 cells
+# (eco-2: not done after 12 minutes, where release 1.1's fill took 39 s).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set windows [dict create]
+foreach inst $::eco_added {
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $row_height}]
+  set width [[$inst getMaster] getWidth]
+  for {set r [expr {$row - 2}]} {$r <= $row + 2} {incr r} {
+    dict lappend windows $r [list [expr {$x - $margin}] [expr {$x + $width + $margin}]]
+  }
+}
+set fill_removed [dict create]
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $row_height}]
+  if {![dict exists $windows $row]} continue
+  set right [expr {$x + [[$inst getMaster] getWidth]}]
+  foreach window [dict get $windows $row] {
+    lassign $window left_edge right_edge
+    if {$right > $left_edge && $x < $right_edge} {
+      dict set fill_removed $inst 1
+      break
+    }
+  }
+}
+set locked [lmap inst $locked { if {[dict exists $fill_removed $inst]} continue; set inst }]
+foreach inst [dict keys $fill_removed] { odb::dbInst_destroy $inst }
+puts "eco: [dict size $fill_removed] fill cells removed around the new cells"
 
 # A new cell that abuts a routed cell can leave that cell's pins without an access
 # point (DRT-1231), so new cells keep a site free on either side

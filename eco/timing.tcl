@@ -284,6 +284,17 @@ if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
   close $report
   global_route -end_incremental
 
+  # As in the route stage (eco/route.tcl): the tree's non-default rule is lifted for
+  # the route, since a new session applies it to the tree's tapered pin vias, and
+  # restored before the database is saved
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_nets $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports_dir/eco_timing_drc.rpt -verbose 1} message]} break
     if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
@@ -294,6 +305,7 @@ if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
     puts "eco timing: no access to $pin_name, so [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  foreach {net rule} $ndr_nets { $net setNonDefaultRule $rule }
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
