@@ -385,7 +385,7 @@ eco-cells: $(ECO_FLOW)/7_final.odb
 	rm -rf $(ECO_CELLS)
 	mkdir -p $(ECO_CELLS)
 	for stage in $(BASE_STAGES); do cp $(BASE_FLOW)/reports/cells_$$stage.txt $(ECO_CELLS)/; done
-	cp $(ECO_REPORTS)/cells_synth.txt $(ECO_CELLS)/cells_eco_synth.txt
+	$(CHECK_CELLS) --stage eco_synth --report $(ECO_CELLS)/cells_eco_synth.txt $(ECO_FLOW)/1_synth.v
 	for stage in $(ECO_STAGES); do cp $(ECO_REPORTS)/cells_$$stage.txt $(ECO_CELLS)/; done
 	$(PYTHON) scripts/cell_summary.py --out $(ECO_REPORTS)/cells.rst \
 	  --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth $(ECO_STAGES)) $(ECO_CELLS)

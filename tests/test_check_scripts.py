@@ -86,7 +86,22 @@ def test_cell_reports():
              "1 instances off the list: INVxp33_ASAP7_75t_R (1)"),
             ("cell_summary.py", ["--stages", "synth,place", "--out", folder / "short.rst", folder / "good"], 1,
              "no report for stage place"),
+            # a copy of the list in another folder counts as the same list, another list does not
+            ("check_cells.py", ["--allowed", ALLOWED, "--stage", "synth", "--report", folder / "copy" / "cells_synth.txt",
+                                CASES / "netlist_listed_cells.v"], 0, None),
+            ("check_cells.py", ["--allowed", folder / "copy_list.txt", "--stage", "place", "--report",
+                                folder / "copy" / "cells_place.txt", CASES / "netlist_listed_cells.v"], 0, None),
+            ("cell_summary.py", ["--stages", "synth,place", "--out", folder / "copy.rst", folder / "copy"], 0,
+             "PASS 2 stages"),
+            ("check_cells.py", ["--allowed", ALLOWED, "--stage", "synth", "--report", folder / "mixed" / "cells_synth.txt",
+                                CASES / "netlist_listed_cells.v"], 0, None),
+            ("check_cells.py", ["--allowed", folder / "other_list.txt", "--stage", "place", "--report",
+                                folder / "mixed" / "cells_place.txt", CASES / "netlist_listed_cells.v"], 0, None),
+            ("cell_summary.py", ["--stages", "synth,place", "--out", folder / "mixed.rst", folder / "mixed"], 1,
+             "the stages were checked against different lists"),
         ]
+        (folder / "copy_list.txt").write_bytes(ALLOWED.read_bytes())
+        (folder / "other_list.txt").write_text(ALLOWED.read_text() + "NOT_A_CELL_ASAP7_75t_R\n")
         for script, arguments, expected, text in steps:
             code, output = run(script, *arguments)
             label = f"{script} {' '.join(Path(str(a)).name for a in arguments)}"
