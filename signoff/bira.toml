@@ -15,12 +15,18 @@ synth = "$eco/1_synth.v"
 odb = "$eco/7_final.odb"
 gds = "$eco/7_final.gds"
 
-# Everything but the patch's own cells stays as release 1.1 left it
+# Everything stays as release 1.1 left it but for the patch's own cells. The new
+# cells (eco_1 to eco_92) count as no change to the kept items, and the patch adds
+# no clock sink. The cells excepted here are the 19 that drove the five changed
+# registers' old data inputs and read nothing else, which the patch removes
+# (build/eco/flow/reports/eco_removed.txt).
 [frozen]
 start = "build/base/build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*"]
-reason = "eco_* are the cells that the patch adds for the parity bits and the revision field"
+except = ["_73814_", "_73815_", "_73816_", "_73817_", "_73818_", "_73819_",
+  "_86784_", "_86785_", "_86812_", "_86813_", "_86814_", "_86815_", "_86816_", "_86817_", "_86818_",
+  "_89235_", "_89236_", "_89252_", "_89253_"]
+reason = "the logic of release 1.1 that computed the old next state of the two FIFO entries' bits 24 and 16 and of PARAMS bit 8, removed by the patch since the new cells replace it and nothing else reads it"
 
 # The kit's fakeram model ORs each write into the old word, which no real
 # single-port SRAM does; the stores rely on a plain overwrite.
