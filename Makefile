@@ -492,7 +492,8 @@ PICTURE ?= runs/bira_plan.png
 PICTURE_TITLE ?= bira final database
 picture:
 	@test -f $(FINAL_DB) || { echo "error: no final database $(FINAL_DB)"; exit 1; }
-	$(PYTHON_EXE) scripts/layout_picture.py --plan $(FINAL_DB) $(PICTURE) --title "$(PICTURE_TITLE)"
+	$(PYTHON_EXE) scripts/layout_picture.py --plan $(FINAL_DB) $(PICTURE) --title "$(PICTURE_TITLE)" \
+	  --floorplan $(BASE_FLOW)/2_floorplan.odb
 
 # worst slack at each group of ports in each mode, for the integration notes: one session
 # for each mode and corner, on the final database and its extracted parasitics
