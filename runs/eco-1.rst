@@ -163,3 +163,5 @@ Not run or not met
 - The cause of the router's markers on the clock nets, which the control shows on the unchanged database.
 - The buffer round and its incremental route to the end.
 - A run of the whole sequence, base and ECO, on a fresh clone.
+
+eco-2 (runs/eco-2.rst) continued from here: the cause of the router's markers on the clock nets, the patch's route to 0 markers, fill, the timing round and sign-off.

@@ -241,6 +241,15 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 
      - 862 router markers after each pass (M1 336, M2 521, M3 5, all spacing)
      - 
+   * - eco-2
+     - 2eb96c6 with eco/rtl.patch
+     - GDS: eco-1's patch of base-1's final database routed with the clock tree's non-default rule lifted for the session (attempt D: 0 markers, fill stage stalled after all fill was removed; attempt E at commit 5524cce: fill kept but around the new cells, detailed route 18.5 min on 12 threads), fill, timing round with no change kept (runs/eco-2.rst)
+     - +14.5 (sign-off)
+     - 0
+     - +5.6 / +1.8 (sign-off)
+     - 
+     - 0 router markers (passes 286, 28, 16, 0)
+     - 9,518 (61,438 cells placed)
 
 Function runs
 -------------
@@ -347,6 +356,20 @@ Whole ``signoff run signoff/bira.toml`` runs. Slack is sign-off's own, from its 
      - 1.11% VDD, 1.24% VSS
      - 0
      - PASS: 28 passed; lock not applicable in the exported folder; record 20 of 20; 100 of signoff-8's 101 figures equal, the other a run time
+   * - signoff-eco2a
+     - eco-2, release 1.2's ECO, configuration of commit 5caa5d0
+     - +14.5
+     - +1.8
+     - 1.12% VDD, 1.24% VSS
+     - 0
+     - FAIL: 28 passed; frozen failed on its configuration: the 19 removed cells were not excepted, and ``eco_*`` matched no change
+   * - signoff-eco2
+     - eco-2, configuration of commit 969139a
+     - +14.5
+     - +1.8
+     - 1.12% VDD, 1.24% VSS
+     - 0
+     - PASS: 29 passed, frozen applied (92 cells added, 19 removed, 0 moved, 520 nets rerouted); recorded in runs/signoff.csv
 
 RTL freeze
 ----------
