@@ -360,16 +360,23 @@ Whole ``signoff run signoff/bira.toml`` runs. Slack is sign-off's own, from its 
      - eco-2, release 1.2's ECO, configuration of commit 5caa5d0
      - +14.5
      - +1.8
-     - 1.12% VDD, 1.24% VSS
+     - 1.11% VDD, 1.24% VSS
      - 0
      - FAIL: 28 passed; frozen failed on its configuration: the 19 removed cells were not excepted, and ``eco_*`` matched no change
    * - signoff-eco2
      - eco-2, configuration of commit 969139a
      - +14.5
      - +1.8
-     - 1.12% VDD, 1.24% VSS
+     - 1.11% VDD, 1.24% VSS
      - 0
      - PASS: 29 passed, frozen applied (92 cells added, 19 removed, 0 moved, 520 nets rerouted); recorded in runs/signoff.csv
+   * - release-1.2
+     - eco-2, ``signoff run --release`` on commit a5a2959
+     - +14.5
+     - +1.8
+     - 1.11% VDD, 1.24% VSS
+     - 0
+     - PASS: 30 passed, frozen applied, record 20 of 20 (runs/release-1.2.rst)
 
 RTL freeze
 ----------
