@@ -224,5 +224,5 @@ Not done here
 -------------
 
 - A whole run on a fresh clone (base, ECO and sign-off in one ``make signoff``); eco-2 reused base-1's build folder.
-- The buffer round and its route, which had no hold miss to mend.
+- The buffer round and its route, which had no hold miss to mend here; a trial on a copy of this database, eco-3 (runs/eco-3.rst), routed five buffers to 0 markers.
 - The 307 tree nets whose segments the router marked TAPER: their shapes are unchanged, but a later route of the tree would read those segments to the default rule.

@@ -250,6 +250,15 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 
      - 0 router markers (passes 286, 28, 16, 0)
      - 9,518 (61,438 cells placed)
+   * - eco-3
+     - 2eb96c6 with eco/rtl.patch
+     - trial of the timing round's buffer round on a copy of eco-2's fill database (buffer target raised from 0 to +3 ps by sed): 5 hold buffers, 10 nets routed, detailed route 12.7 min on 12 threads; not signed off, not the release (runs/eco-3.rst)
+     - +14.5 (round's timer)
+     - 0
+     - +5.6 / +3.0 (round's timer)
+     - 
+     - 0 router markers (passes 29, 1, 1, 0)
+     - 
 
 Function runs
 -------------

@@ -106,7 +106,7 @@ Release 1.1 closed these items of release 1.0 (runs/cts-11.rst, runs/scan-enable
 Open, or met only in part:
 
 - Release 1.2's whole build (release 1.1's rebuild, the ECO and sign-off) has not run in one `make signoff` on a fresh clone: eco-2 ran the ECO's stages and sign-off in the build folder of base-1, which had built release 1.1 from its commit the same way.
-- The timing round's buffer round and its route are still not shown on this design: eco-2 had no hold miss, so no buffer went in.
+- The timing round's buffer round has been shown only in a trial: eco-2 had no hold miss, so no buffer went in there. In eco-3, a copy of eco-2's database with the round's buffer target raised from 0 to +3 ps, it put in 5 hold buffers and routed their 10 nets to 0 markers in four passes (stage 18.9 min on 12 threads, runs/eco-3.rst); that database was not signed off.
 - Setup at SS fell from +28.5 to +14.5 ps. Two new cells of the write multiplexers load the QN nets of `u_writer.phase_q[0]` and `phase_q[1]`, SDFHx1 outputs, and the path to `u_writer.next_bits_q[6]` arrives 25.9 ps later. The timing round's setup target of +5 ps left it alone; a stronger register or a buffer on the new loads was not tried.
 - The ECO's route leaves 307 nets of the clock tree with the same shapes but some segments marked TAPER that were not before, since the router wrote them back while their non-default rule was lifted. A later route of the tree would read those segments to the default rule.
 - The fill stage crawled when the patch had taken all 414,317 fill cells out (the database's instance table was slow to take them back), so the patch keeps the fill but around the new cells. The cause inside the database was not traced further.
