@@ -483,9 +483,13 @@ scan-shift-selftest:
 	scripts/scan_shift.sh --selftest $(SCAN_DB)
 
 # summary of the cell-list reports of every stage
-.PHONY: cells-summary picture clock-report
+.PHONY: cells-summary cells-summary-eco picture clock-report
 cells-summary:
 	$(PYTHON) scripts/cell_summary.py --out runs/cells.rst $(REPORTS)
+# the same for release 1.2: release 1.1's stages, the reference synthesis and the ECO's
+cells-summary-eco: eco-cells
+	$(PYTHON) scripts/cell_summary.py --out runs/cells-1.2.rst \
+	  --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth $(ECO_STAGES)) $(ECO_CELLS)
 
 # picture of the final database for the README
 PICTURE ?= runs/bira_plan.png

@@ -111,7 +111,13 @@ def shown(path):
     """Path relative to the checkout where it lies inside it."""
     root = Path(__file__).resolve().parent.parent
     path = Path(path)
-    return str(path.relative_to(root)) if path.is_relative_to(root) else str(path)
+    if path.is_relative_to(root):
+        return str(path.relative_to(root))
+    # the build folder may be a link to another disk
+    build = (root / "build").resolve()
+    if path.is_relative_to(build):
+        return str(Path("build") / path.relative_to(build))
+    return str(path)
 
 
 def summary(reports, notes):

@@ -63,7 +63,7 @@ Release 1.2's aims, against release 1.1 (runs/eco-2.rst, signoff-eco2):
 | Setup SS / hold SS, TT, FF | +28.5 / +5.4, +6.3, +1.4 ps | not negative; a path that the change did not touch and moved by more than 3 ps is explained | +14.5 / +5.6, +6.6, +1.8 ps; every endpoint that moved by more than 3 ps has a changed net in its cone (or, for at most 33 in a mode and corner, a net whose extracted capacitance changed by more than 0.05 fF) | met |
 | Parity path | | meets setup at SS with OCV and the 550 ps output budget, its slack reported | +359.8 ps into the FIFO's parity bits; port register to `fuse_data[16]` +160.9 ps, to `fuse_data[24]` +176.3 ps | met |
 | IR drop, power, utilization | 1.11/1.24%, 55.4 mW, 60.5% | within limits, reported against 1.1 | 1.11/1.24%, 55.4 mW, 60.6% | met |
-| Cell list | every stage | the ECO stages' netlists too | all listed at 17 stages: release 1.1's twelve, the reference synthesis and the four ECO stages | met |
+| Cell list | every stage | the ECO stages' netlists too | all listed at 17 stages: release 1.1's twelve, the reference synthesis and the four ECO stages (runs/cells-1.2.rst) | met |
 | Scan | 16 chains, 11,832 bits, enable depth 6 | new registers in chains, shift simulation passes, depth at most 12 | no register added; 16 chains, 11,832 bits, 0 mismatches, depth 6 | met |
 
 Release 1.1's own aims, each on the final database (clock report with extracted parasitics, and sign-off's figures), with route-6 and route-7 for comparison:
@@ -133,7 +133,7 @@ The test command, which CI runs, is:
 
 It runs the model's tests and the vector check, the project's own check scripts on their test inputs (cell list and its stage reports, floorplan, clock report, hand-off views), the testbench in Verilator with assertions on, on release 1.2's RTL and bench (the frozen `rtl/` and `tb/` with the patches of `eco/` applied to copies in `build/eco/src`), once more on vectors with wrong search counters and on the two bad-input patches of the parity and revision checks (`tests/cases/eco_*.patch`), each of which must fail, `signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants` on release 1.2's RTL, the four-state reset simulation of it, the flow through global placement with its constraint audits, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift simulation of the chains as stitched at global placement. The testbench with assertions stays in CI because sign-off's own bench build leaves the assertions out. The scan shift simulation loads and unloads every flop of every chain and models every clock-gate flavour on the list, and its self-test breaks a chain, ties a scan enable low and gives it a clock gate without a model. The same script traces every scan flop's enable back to `scan_en` through buffers and an even number of inverters, and its self-test ties one high and inverts another.
 
-`make signoff` builds release 1.2: release 1.1 from its commit with its own sign-off (`make base`, in `build/base`), the reference synthesis of the patched RTL (`make eco-synth`), the patch list (`eco/netlist_diff.py`), and the ECO's patch, route, fill and timing stages (`eco/*.tcl`, databases `build/eco/flow/7_*.odb`). Each stage reruns only when its inputs' content changes. It then runs the project's own checks on the ECO's final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain, the clock report at SS, TT and FF and the summary of the cell-list reports of every stage) and `signoff run signoff/bira.toml` on every check. `make views` writes the hand-off views of the final database, checks them against each other, the plan's pin edges and a flat timing, and collects them with the final database and the cell-list reports of every stage, with a manifest, in `build/handoff/`. `make port-slack` reads the block's worst slack at each group of ports in `func` and `shift` at SS, TT and FF, and `make pins` lists the abstract's pins by edge, layer and order in runs/pins.txt. The flow's own targets build release 1.1's stages from `rtl/` in `build/flow`, as CI does through global placement: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`. The ECO's targets are `make eco-src`, `make eco-synth`, `make eco-patch`, `make eco-route`, `make eco-timing`, `make eco-gds` and `make eco-cells`. Other targets: `make bench`, `make eco-bench-selftest`, `make scan-shift`, `make reset-x`, `make clock-report CLOCK_DB=...`, `make cells-summary` and `make picture`. Two reports of the ECO are run by hand on a sign-off run's folders (runs/eco-2.rst): `eco/wire_diff.py` tells which nets' wiring changed between the start and final DEF that `frozen` writes, and `eco/slack_moves.py` traces every endpoint whose slack moved between two sign-off runs to the changed nets in its cone.
+`make signoff` builds release 1.2: release 1.1 from its commit with its own sign-off (`make base`, in `build/base`), the reference synthesis of the patched RTL (`make eco-synth`), the patch list (`eco/netlist_diff.py`), and the ECO's patch, route, fill and timing stages (`eco/*.tcl`, databases `build/eco/flow/7_*.odb`). Each stage reruns only when its inputs' content changes. It then runs the project's own checks on the ECO's final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain, the clock report at SS, TT and FF and the summary of the cell-list reports of every stage) and `signoff run signoff/bira.toml` on every check. `make views` writes the hand-off views of the final database, checks them against each other, the plan's pin edges and a flat timing, and collects them with the final database and the cell-list reports of every stage, with a manifest, in `build/handoff/`. `make port-slack` reads the block's worst slack at each group of ports in `func` and `shift` at SS, TT and FF, and `make pins` lists the abstract's pins by edge, layer and order in runs/pins.txt. The flow's own targets build release 1.1's stages from `rtl/` in `build/flow`, as CI does through global placement: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`. The ECO's targets are `make eco-src`, `make eco-synth`, `make eco-patch`, `make eco-route`, `make eco-timing`, `make eco-gds` and `make eco-cells`. Other targets: `make bench`, `make eco-bench-selftest`, `make scan-shift`, `make reset-x`, `make clock-report CLOCK_DB=...`, `make cells-summary` (release 1.1's stages, runs/cells.rst), `make cells-summary-eco` (release 1.2's 17 stages, runs/cells-1.2.rst) and `make picture`. Two reports of the ECO are run by hand on a sign-off run's folders (runs/eco-2.rst): `eco/wire_diff.py` tells which nets' wiring changed between the start and final DEF that `frozen` writes, and `eco/slack_moves.py` traces every endpoint whose slack moved between two sign-off runs to the changed nets in its cone.
 
 ## Layout of the repository
 
