@@ -19,15 +19,6 @@ LOGS := $(FLOW_DIR)/logs
 REPORTS := $(FLOW_DIR)/reports
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-# release 1.1 rebuilt from its commit, and release 1.2's ECO on its final database
-BASE := $(BUILD)/base
-BASE_FLOW := $(BASE)/build/flow
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_FLOW := $(ECO)/flow
-ECO_REPORTS := $(ECO_FLOW)/reports
-ECO_LOGS := $(ECO_FLOW)/logs
-
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 VT := LVT RVT SLVT
@@ -44,7 +35,7 @@ export NUM_CORES
 
 FORCE:
 
-.PHONY: base eco-src eco-bench-selftest eco-synth eco-patch eco-route eco-timing eco-gds eco-cells pins port-slack ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
+.PHONY: parity-selftest pins port-slack ci-scan views views-selftest bench-selftest signoff all libs synth floorplan scan pdn gpl place tree cts grt route fill final gds flow ci-flow early check-scripts clean FORCE ci model-test vectors-check bench reset-x signoff-function early-gpl
 all: place
 
 # Stage input records. Each holds the hashes of a stage's inputs and is
@@ -186,16 +177,15 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(KLAYOUT_LYT)
 	  || { tail -20 $(LOGS)/gds.log; exit 1; }
 	mv $(FLOW_DIR)/6_final.new.gds $@
 
-# hand-off views of the final database (release 1.2's ECO), one openroad session a
-# step: the layout step writes the LEF, both netlists and the SPEF that the other
-# steps read
+# hand-off views of the final database, one openroad session a step: the layout
+# step writes the LEF, both netlists and the SPEF that the other steps read
 VIEWS := $(BUILD)/views
 HANDOFF := $(BUILD)/handoff
 VIEW_THREADS ?= 2
 RUN ?=
-FINAL_DB = $(ECO_FLOW)/7_final.odb
-FINAL_GDS = $(ECO_FLOW)/7_final.gds
-FINAL_SPEF = $(ECO_FLOW)/7_final.spef
+FINAL_DB = $(FLOW_DIR)/6_final.odb
+FINAL_GDS = $(FLOW_DIR)/6_final.gds
+FINAL_SPEF = $(FLOW_DIR)/6_final.spef
 
 define view_step
 	@mkdir -p $(VIEWS) $(LOGS)
@@ -215,12 +205,12 @@ $(VIEWS)/bira_%.sdc: $(VIEWS)/bira_rc0.spef $(FLOW_SDC) constraints/func.sdc con
 VIEW_FILES := $(foreach corner,slow typical fast,$(VIEWS)/bira_$(corner).lib) $(VIEWS)/bira_func.sdc $(VIEWS)/bira_shift.sdc
 
 # the views check, then the hand-off folder with its manifest (RUN=name records the run)
-views: $(VIEW_FILES) $(FINAL_GDS) eco-cells
+views: $(VIEW_FILES) $(FINAL_GDS)
 	$(PYTHON) scripts/check_views.py $(VIEWS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --libs $(LIBS) \
 	  | tee $(VIEWS)/check_views.txt
 	$(PYTHON) scripts/handoff.py --views $(VIEWS) --gds $(FINAL_GDS) --database $(FINAL_DB) \
-	  --reports $(ECO_CELLS) --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth $(ECO_STAGES)) \
-	  --record $(ECO_FLOW)/timing.inputs --run "$(RUN)" --out $(HANDOFF)
+	  --reports $(REPORTS) --stages $(subst $(eval) ,$(comma),$(STAGES)) \
+	  --record $(FLOW_DIR)/eco.inputs --run "$(RUN)" --out $(HANDOFF)
 
 views-selftest:
 	$(PYTHON) scripts/check_views.py --selftest
@@ -267,145 +257,26 @@ check-scripts: $(ALLOWED)
 clean:
 	rm -rf $(FLOW_DIR) $(LIBS) $(BUILD)/libs.inputs
 
-# Release 1.1, the start of the release 1.2 ECO: its commit exported from git and
-# built by its own Makefile to GDS, then its own sign-off. The stamps hold the
-# commit, so the base is rebuilt only when BASE_COMMIT changes.
-BASE_COMMIT := 640f67a24bbd6253a7d012ba2c39b6f6c465958d
-BASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u FLOW_DIR \
-  -u BIRA_LIBS -u BIRA_FLOW_DIR -u BIRA_REPORTS -u BIRA_PLATFORM -u BIRA_VT NUM_CORES=8
-
-$(BUILD)/base.inputs: FORCE
-	@mkdir -p $(BUILD)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: base.inputs"; fi
-
-$(BASE)/flow.done: $(BUILD)/base.inputs
-	rm -rf $(BASE)
-	mkdir -p $(BASE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
-	@echo "base: release 1.1 at $(BASE_COMMIT), logs in $(BASE_FLOW)/logs"
-	cd $(BASE) && $(BASE_ENV) /usr/bin/time -f "base flow %e s %M kB" -o $(BUILD)/base_flow.time \
-	  $(MAKE) gds > $(BUILD)/base.log 2>&1 || { tail -30 $(BUILD)/base.log; exit 1; }
-	cp $(BUILD)/base.inputs $@
-
-$(BASE)/done: $(BASE)/flow.done
-	cd $(BASE) && $(BASE_ENV) /usr/bin/time -f "base signoff %e s %M kB" -o $(BUILD)/base_signoff.time \
-	  $(MAKE) signoff > $(BUILD)/base_signoff.log 2>&1 || { tail -30 $(BUILD)/base_signoff.log; exit 1; }
-	cp $(BUILD)/base.inputs $@
-
-base: $(BASE)/done
-
-# Release 1.2 sources: the frozen RTL and testbench with the ECO's patches applied
-# to a copy. Files are rewritten only where their content changes.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-eco-src:
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp -r rtl tb $(ECO_SRC).new/
-	for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SRC).new --no-backup-if-mismatch < $$patch || { echo "error: $$patch does not apply"; exit 1; }; \
-	done
-	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	rm -rf $(ECO_SRC).new
-
-# Reference synthesis: the changed RTL through the flow's own synthesis recipe
-
-eco-synth: eco-src
-	$(MAKE) --no-print-directory $(ECO_FLOW)/1_synth.v FLOW_DIR=$(ECO_FLOW) RTL_FILES="$(ECO_RTL_FILES)"
-
-# The patch list: the logic difference between release 1.1's synthesis and the
-# reference synthesis, against the cells of release 1.1's final database
-$(ECO_FLOW)/diff.inputs: $(BASE)/flow.done eco-synth FORCE
-	$(call record_inputs,$(BASE_FLOW)/1_synth.v $(BASE_FLOW)/6_final.v $(ECO_FLOW)/1_synth.v eco/netlist_diff.py,)
-$(ECO_FLOW)/patch_list.tcl: $(ECO_FLOW)/diff.inputs
-	$(PYTHON) eco/netlist_diff.py $(BASE_FLOW)/1_synth.v $(ECO_FLOW)/1_synth.v $(BASE_FLOW)/6_final.v \
-	  --libs $(LIBS) --work $(ECO_FLOW)/equiv --patch $@.new --report $(ECO_REPORTS)/netlist_diff.txt
-	mv $@.new $@
-
-# $(1) stage name, $(2) script, $(3) output database, $(4) threads if not NUM_CORES
-define eco_stage
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
-	BIRA_FLOW_DIR=$(ECO_FLOW) BIRA_REPORTS=$(ECO_REPORTS) BIRA_ECO_START=$(BASE_FLOW)/6_final.odb \
-	  BIRA_ECO_PATCH=$(ECO_FLOW)/patch_list.tcl /usr/bin/time -f "stage $(1) %e s %M kB" -o $(ECO_LOGS)/$(1).time \
-	  $(OPENROAD) -no_init -no_splash -threads $(or $(4),$(NUM_CORES)) -exit $(2) > $(ECO_LOGS)/$(1).log 2>&1 \
-	  || { tail -40 $(ECO_LOGS)/$(1).log; rm -f $(3); exit 1; }
-	@cat $(ECO_LOGS)/$(1).time
-	$(CHECK_CELLS) --stage $(1) --report $(ECO_REPORTS)/cells_$(1).txt $(3)
-endef
-
-$(ECO_FLOW)/patch.inputs: $(ECO_FLOW)/patch_list.tcl FORCE
-	$(call record_inputs,$(BASE_FLOW)/6_final.odb $(ECO_FLOW)/patch_list.tcl eco/patch.tcl $(CLOCKED_TCL) $(FLOW_SDC),)
-$(ECO_FLOW)/7_patch.odb: $(ECO_FLOW)/patch.inputs
-	$(call eco_stage,eco_patch,eco/patch.tcl,$@)
-
-# The ECO's detailed routing still walks the whole die and holds all of it: at 12
-# threads it took 29 GB (eco-2), so nothing else of that size may run beside it
-ECO_ROUTE_CORES ?= 12
-$(ECO_FLOW)/eco_route.inputs: $(ECO_FLOW)/7_patch.odb FORCE
-	$(call record_inputs,$(ECO_FLOW)/7_patch.odb eco/route.tcl $(CLOCKED_TCL),threads $(ECO_ROUTE_CORES))
-$(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/eco_route.inputs
-	$(call eco_stage,eco_route,eco/route.tcl,$@,$(ECO_ROUTE_CORES))
-
-$(ECO_FLOW)/eco_fill.inputs: $(ECO_FLOW)/7_route.odb FORCE
-	$(call record_inputs,$(ECO_FLOW)/7_route.odb eco/fill.tcl $(CLOCKED_TCL),)
-$(ECO_FLOW)/7_fill.odb: $(ECO_FLOW)/eco_fill.inputs
-	$(call eco_stage,eco_fill,eco/fill.tcl,$@)
-
-$(ECO_FLOW)/timing.inputs: $(ECO_FLOW)/7_fill.odb FORCE
-	$(call record_inputs,$(ECO_FLOW)/7_fill.odb $(ECO_FLOW)/7_fill.spef eco/timing.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ECO_ROUTE_CORES))
-$(ECO_FLOW)/7_final.odb: $(ECO_FLOW)/timing.inputs
-	$(call eco_stage,eco_timing,eco/timing.tcl,$@,$(ECO_ROUTE_CORES))
-	$(PYTHON) scripts/slvt_share.py $@ | tee $(ECO_REPORTS)/final_slvt.txt
-
-ECO_LYT := $(ECO_FLOW)/klayout.lyt
-$(ECO_LYT): $(ECO_FLOW)/7_final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
-	  $(LIBS)/fakeram_256x128.lef $(LIBS)/fakeram_256x64.lef --reference-dir $(ECO_FLOW)
-$(ECO_FLOW)/7_final.gds: $(ECO_FLOW)/7_final.odb $(ECO_LYT)
-	cd $(ECO_FLOW) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bira -rd in_def=7_final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=7_final.new.gds \
-	  -rd tech_file=$(ECO_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
-	mv $(ECO_FLOW)/7_final.new.gds $@
-
-eco-patch: $(ECO_FLOW)/7_patch.odb
-eco-route: $(ECO_FLOW)/7_route.odb
-eco-timing: $(ECO_FLOW)/7_final.odb
-eco-gds: $(ECO_FLOW)/7_final.gds
-
-# Cell-list reports of every stage: release 1.1's, the reference synthesis and the ECO's
-ECO_CELLS := $(ECO)/cells
-BASE_STAGES := synth floorplan scan pdn gpl place tree cts grt route fill eco
-ECO_STAGES := eco_patch eco_route eco_fill eco_timing
-eco-cells: $(ECO_FLOW)/7_final.odb
-	rm -rf $(ECO_CELLS)
-	mkdir -p $(ECO_CELLS)
-	for stage in $(BASE_STAGES); do cp $(BASE_FLOW)/reports/cells_$$stage.txt $(ECO_CELLS)/; done
-	$(CHECK_CELLS) --stage eco_synth --report $(ECO_CELLS)/cells_eco_synth.txt $(ECO_FLOW)/1_synth.v
-	for stage in $(ECO_STAGES); do cp $(ECO_REPORTS)/cells_$$stage.txt $(ECO_CELLS)/; done
-	$(PYTHON) scripts/cell_summary.py --out $(ECO_REPORTS)/cells.rst \
-	  --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth $(ECO_STAGES)) $(ECO_CELLS)
-
-# Sign-off of release 1.2: release 1.1 rebuilt with its own sign-off, the ECO on its
-# final database, the project's own checks on the ECO's final database, then the
-# signoff command on every check. Each own check runs even when another fails.
-SIGNOFF_OUT := build/signoff/bira
+# Cell-list reports of every stage, from synthesis to the flow's ECO
+STAGES := synth floorplan scan pdn gpl place tree cts grt route fill eco
 comma := ,
-signoff: $(BASE)/done $(ECO_FLOW)/7_final.gds eco-cells
+
+# Sign-off: the project's own checks on the final database, then the signoff
+# command on every check. Each own check runs even when another fails.
+SIGNOFF_OUT := build/signoff/bira
+signoff: $(FLOW_DIR)/6_final.gds
 	failed=""; \
-	$(PYTHON) scripts/check_floorplan.py --stage final $(ECO_FLOW)/7_final.odb || failed="$$failed floorplan"; \
-	$(PYTHON) scripts/slvt_share.py $(ECO_FLOW)/7_final.odb || failed="$$failed slvt"; \
-	$(CHECK_CELLS) $(ECO_FLOW)/7_final.odb || failed="$$failed cells"; \
-	DESIGN_JSON=eco/design.json scripts/reset_x.sh > /dev/null || failed="$$failed reset-x"; \
-	SCAN_ENABLE_DEPTH=12 scripts/scan_shift.sh $(ECO_FLOW)/7_final.odb || failed="$$failed scan-shift"; \
+	$(PYTHON) scripts/check_floorplan.py --stage final $(FLOW_DIR)/6_final.odb || failed="$$failed floorplan"; \
+	$(PYTHON) scripts/slvt_share.py $(FLOW_DIR)/6_final.odb || failed="$$failed slvt"; \
+	$(CHECK_CELLS) $(FLOW_DIR)/6_final.odb || failed="$$failed cells"; \
+	scripts/reset_x.sh > /dev/null || failed="$$failed reset-x"; \
+	SCAN_ENABLE_DEPTH=12 scripts/scan_shift.sh $(FLOW_DIR)/6_final.odb || failed="$$failed scan-shift"; \
 	for corner in slow typical fast; do \
-	  $(PYTHON) scripts/clock_report.py $(ECO_FLOW)/7_final.odb --spef $(ECO_FLOW)/7_final.spef --quiet --corner $$corner \
-	    --out $(ECO_REPORTS)/clock_final_$$corner.txt || failed="$$failed clock-report-$$corner"; \
+	  $(PYTHON) scripts/clock_report.py $(FLOW_DIR)/6_final.odb --spef $(FLOW_DIR)/6_final.spef --quiet --corner $$corner \
+	    --out $(REPORTS)/clock_final_$$corner.txt || failed="$$failed clock-report-$$corner"; \
 	done; \
+	$(PYTHON) scripts/cell_summary.py --out $(REPORTS)/cells.rst --stages $(subst $(eval) ,$(comma),$(STAGES)) $(REPORTS) \
+	  || failed="$$failed cell-summary"; \
 	signoff run signoff/bira.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
@@ -419,53 +290,52 @@ model-test:
 vectors-check:
 	$(PYTHON) model/gen_vectors.py --check
 
-# the testbench of release 1.2 on its RTL, both patched copies
-BENCH_SOURCES = BENCH_DESIGN="$(ECO_RTL_FILES)" BENCH_TB=$(ECO_SRC)/tb
-bench: eco-src
-	$(BENCH_SOURCES) scripts/run_bench.sh
+bench:
+	scripts/run_bench.sh
 
 # the bench's counter checks, seen to fail on vectors with wrong search counters
 bench-selftest: bench
-	! $(BENCH_SOURCES) BENCH_ARGS=+case=smoke_miscounted scripts/run_bench.sh smoke
+	! BENCH_ARGS=+case=smoke_miscounted scripts/run_bench.sh smoke
 	grep -q "but its search tree gives" build/bench/smoke.log
 	grep -q "but the cycle model gives" build/bench/smoke.log
 
-# the bench's parity and revision checks, seen to fail on the patched RTL with a deliberate bug
-ECO_SELFTEST := $(ECO)/selftest
-ECO_SELFTEST_CASES := parity_flipped revision_zero
+# the bench's parity and revision checks, seen to fail on the RTL with a deliberate bug
+SELFTEST := $(BUILD)/selftest
+SELFTEST_CASES := parity_flipped revision_zero
+RTL_NAMES = $(notdir $(RTL_FILES))
 
-eco-bench-selftest: bench
-	rm -rf $(ECO_SELFTEST)
-	for case in $(ECO_SELFTEST_CASES); do \
-	  mkdir -p $(ECO_SELFTEST)/$$case; \
-	  cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SELFTEST)/$$case/; \
-	  patch -s -p1 -d $(ECO_SELFTEST)/$$case --no-backup-if-mismatch < tests/cases/eco_$$case.patch \
-	    || { echo "error: tests/cases/eco_$$case.patch does not apply"; exit 1; }; \
-	  if BENCH_BUILD=$(ECO_SELFTEST)/$$case/bench BENCH_TB=$(ECO_SELFTEST)/$$case/tb \
-	    BENCH_DESIGN="$(addprefix $(ECO_SELFTEST)/$$case/rtl/,$(notdir $(ECO_RTL_FILES)))" scripts/run_bench.sh smoke apb; then \
-	    echo "error: the bench passes with tests/cases/eco_$$case.patch"; exit 1; \
+parity-selftest: bench
+	rm -rf $(SELFTEST)
+	for case in $(SELFTEST_CASES); do \
+	  mkdir -p $(SELFTEST)/$$case; \
+	  cp -r rtl tb $(SELFTEST)/$$case/; \
+	  patch -s -p1 -d $(SELFTEST)/$$case --no-backup-if-mismatch < tests/cases/$$case.patch \
+	    || { echo "error: tests/cases/$$case.patch does not apply"; exit 1; }; \
+	  if BENCH_BUILD=$(SELFTEST)/$$case/bench BENCH_TB=$(SELFTEST)/$$case/tb \
+	    BENCH_DESIGN="$(addprefix $(SELFTEST)/$$case/rtl/,$(RTL_NAMES))" scripts/run_bench.sh smoke apb; then \
+	    echo "error: the bench passes with tests/cases/$$case.patch"; exit 1; \
 	  fi; \
 	  for test in smoke apb; do \
-	    grep -q "^BENCH FAIL" $(ECO_SELFTEST)/$$case/bench/$$test.log; \
+	    grep -q "^BENCH FAIL" $(SELFTEST)/$$case/bench/$$test.log; \
 	  done; \
 	done
 	for test in smoke apb; do \
-	  grep -q "has even parity; every fuse word has odd parity" $(ECO_SELFTEST)/parity_flipped/bench/$$test.log; \
-	  grep -q "^ERROR.*LAST reads .* which has even parity" $(ECO_SELFTEST)/parity_flipped/bench/$$test.log; \
-	  grep -q "revision 0, but the design is revision 1" $(ECO_SELFTEST)/revision_zero/bench/$$test.log; \
+	  grep -q "has even parity; every fuse word has odd parity" $(SELFTEST)/parity_flipped/bench/$$test.log; \
+	  grep -q "^ERROR.*LAST reads .* which has even parity" $(SELFTEST)/parity_flipped/bench/$$test.log; \
+	  grep -q "revision 0, but the design is revision 1" $(SELFTEST)/revision_zero/bench/$$test.log; \
 	done
 
-reset-x: eco-src
-	DESIGN_JSON=eco/design.json scripts/reset_x.sh
+reset-x:
+	scripts/reset_x.sh
 
-signoff-function: eco-src
+signoff-function:
 	signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 early-gpl: $(FLOW_DIR)/4_gpl.odb
 	signoff run signoff/bira.toml --early $< --out build/signoff/early-gpl
 
 # the test command of the README, run by CI
-ci: model-test vectors-check check-scripts views-selftest bench bench-selftest eco-bench-selftest signoff-function reset-x ci-flow early-gpl ci-scan
+ci: model-test vectors-check check-scripts views-selftest bench bench-selftest parity-selftest signoff-function reset-x ci-flow early-gpl ci-scan
 
 # chains as stitched at global placement, and the check's own self-test
 ci-scan: $(FLOW_DIR)/4_gpl.odb
@@ -483,13 +353,10 @@ scan-shift-selftest:
 	scripts/scan_shift.sh --selftest $(SCAN_DB)
 
 # summary of the cell-list reports of every stage
-.PHONY: cells-summary cells-summary-eco picture clock-report
+.PHONY: cells-summary picture clock-report
+CELLS_SUMMARY ?= runs/cells.rst
 cells-summary:
-	$(PYTHON) scripts/cell_summary.py --out runs/cells.rst $(REPORTS)
-# the same for release 1.2: release 1.1's stages, the reference synthesis and the ECO's
-cells-summary-eco: eco-cells
-	$(PYTHON) scripts/cell_summary.py --out runs/cells-1.2.rst \
-	  --stages $(subst $(eval) ,$(comma),$(BASE_STAGES) eco_synth $(ECO_STAGES)) $(ECO_CELLS)
+	$(PYTHON) scripts/cell_summary.py --out $(CELLS_SUMMARY) --stages $(subst $(eval) ,$(comma),$(STAGES)) $(REPORTS)
 
 # picture of the final database for the README
 PICTURE ?= runs/bira_plan.png
@@ -497,7 +364,7 @@ PICTURE_TITLE ?= bira final database
 picture:
 	@test -f $(FINAL_DB) || { echo "error: no final database $(FINAL_DB)"; exit 1; }
 	$(PYTHON_EXE) scripts/layout_picture.py --plan $(FINAL_DB) $(PICTURE) --title "$(PICTURE_TITLE)" \
-	  --floorplan $(BASE_FLOW)/2_floorplan.odb
+	  --floorplan $(FLOW_DIR)/2_floorplan.odb
 
 # worst slack at each group of ports in each mode, for the integration notes: one session
 # for each mode and corner, on the final database and its extracted parasitics

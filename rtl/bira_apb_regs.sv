@@ -6,7 +6,10 @@
 // handshake whenever a field is written, after our own reset and whenever the
 // core says that it has no valid copy. The core's counters come back over a
 // second handshake into read-only copies, which count as unavailable from the
-// core's reset until its first transfer after that reset.
+// core's reset, and from our own, until the first transfer that the core
+// launched after that reset. A counters request that is up at the first edge
+// after our reset was launched before that reset ended, so we acknowledge it
+// without taking it, and ask for the counters only once it has fallen.
 module bira_apb_regs #(
   parameter int LANES = 8
 ) (
@@ -44,6 +47,7 @@ module bira_apb_regs #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h42495241;
+  localparam logic [7:0] REVISION = 8'd1;
 
   localparam logic [9:0] ID = 10'h000;
   localparam logic [9:0] CONFIG = 10'h001;
@@ -75,9 +79,10 @@ module bira_apb_regs #(
     .q   (need_sync)
   );
 
+  // runs through our reset, so that it shows the request at our first edge
   bira_sync u_sync_status_req (
     .clk (pclk),
-    .rst (prst),
+    .rst (1'b0),
     .d   (status_req),
     .q   (status_req_sync)
   );
@@ -143,7 +148,7 @@ module bira_apb_regs #(
         read_value = {8'd0, limit_q};
         write_error = 1'b0;
       end
-      STATUS: read_value = {29'd0, !counters_valid_q, loaded_q, configured_q};
+      STATUS: read_value = {29'd0, !counters_valid_q, loaded_q && !need_sync, configured_q};
       PAIRS: begin
         read_value = {unrepairable_q, pairs_q};
         read_error = !counters_valid_q;
@@ -160,7 +165,7 @@ module bira_apb_regs #(
         read_value = candidates_q;
         read_error = !counters_valid_q;
       end
-      PARAMS: read_value = {24'd0, 8'(LANES)};
+      PARAMS: read_value = {16'd0, REVISION, 8'(LANES)};
       default: read_error = 1'b1;
     endcase
   end
@@ -233,7 +238,8 @@ module bira_apb_regs #(
         config_req <= 1'b0;
       end
 
-      if (field_write || config_launch) begin
+      // LOADED also reads 0 while the core asks for a copy (see STATUS)
+      if (field_write || config_launch || core_rst_sync) begin
         loaded_q <= 1'b0;
       end else if (config_req && ack_sync && !config_pending_q) begin
         loaded_q <= 1'b1;
@@ -253,27 +259,34 @@ module bira_apb_regs #(
   end
 
   // status handshake
+  logic status_armed_q;
+  logic status_armed_next;
   logic status_capture;
+  logic counters_valid_next;
 
-  assign status_capture = status_req_sync && !status_ack;
-  assign status_ask = !counters_valid_q;
+  assign status_capture = status_armed_q && status_req_sync && !status_ack;
+  assign status_armed_next = status_armed_q || !status_req_sync;
+  assign counters_valid_next = !core_rst_sync && (counters_valid_q || status_capture);
 
   always_ff @(posedge pclk) begin
     if (prst) begin
       status_ack <= 1'b0;
+      status_ask <= 1'b0;
+      status_armed_q <= 1'b0;
       counters_valid_q <= 1'b0;
     end else begin
-      if (status_capture) begin
+      // a request from before the end of our reset is acknowledged unread
+      if (!status_armed_q) begin
+        status_ack <= status_req_sync;
+      end else if (status_capture) begin
         status_ack <= 1'b1;
       end else if (!status_req_sync) begin
         status_ack <= 1'b0;
       end
 
-      if (core_rst_sync) begin
-        counters_valid_q <= 1'b0;
-      end else if (status_capture) begin
-        counters_valid_q <= 1'b1;
-      end
+      status_armed_q <= status_armed_next;
+      counters_valid_q <= counters_valid_next;
+      status_ask <= status_armed_next && !counters_valid_next;
     end
   end
 

@@ -1,10 +1,12 @@
 // Core halves of the configuration and status crossings
 //
 // We take the configuration when the synchronized request rises, acknowledge
-// it, and keep asking for a copy from our reset until one has arrived. The
-// status counters travel the other way: on every change, and whenever the
-// register block asks, we load them into a send register that stays stable
-// while our request is up.
+// it, and keep asking for a copy from the end of our reset until one has
+// arrived. A request that is up at the first edge after our reset was launched
+// before that reset ended, so we acknowledge it without taking it, and take
+// only requests that rise after it has fallen. The status counters travel the
+// other way: on every change, and whenever the register block asks, we load
+// them into a send register that stays stable while our request is up.
 module bira_core_link (
   input  logic        clk,
   input  logic        rst,
@@ -17,7 +19,7 @@ module bira_core_link (
   output logic        config_ack,
   output logic        config_need,
 
-  output logic        config_valid,
+  output logic        config_valid_next,
   output logic [3:0]  cfg_sr,
   output logic [3:0]  cfg_sc,
   output logic [23:0] cfg_limit,
@@ -44,9 +46,10 @@ module bira_core_link (
   logic ack_sync;
   logic ask_sync;
 
+  // runs through our reset, so that it shows the request at our first edge
   bira_sync u_sync_config_req (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (config_req),
     .q   (req_sync)
   );
@@ -66,15 +69,28 @@ module bira_core_link (
   );
 
   // configuration
+  logic config_valid;
+  logic config_armed_q;
   logic config_capture;
 
-  assign config_capture = req_sync && !config_ack;
+  assign config_capture = config_armed_q && req_sync && !config_ack;
+  assign config_valid_next = config_capture ? config_send_configured : config_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       config_ack <= 1'b0;
-      config_need <= 1'b1;
+      config_need <= 1'b0;
       config_valid <= 1'b0;
+      config_armed_q <= 1'b0;
+    end else if (!config_armed_q) begin
+      // a request from before the end of our reset is acknowledged unread
+      config_need <= 1'b1;
+      if (req_sync) begin
+        config_ack <= 1'b1;
+      end else begin
+        config_ack <= 1'b0;
+        config_armed_q <= 1'b1;
+      end
     end else begin
       if (config_capture) begin
         config_ack <= 1'b1;

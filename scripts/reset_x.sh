@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 out=build/checks/reset_x
 mkdir -p "$out"
-# DESIGN_JSON names another design file (the ECO's)
+# DESIGN_JSON names another design file
 files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "${DESIGN_JSON:-design.json}")
 TMPDIR=/tmp yosys -q -p "read_verilog -sv -lib checks/icg_model.v tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv; \
   read_slang $files --top bira; chformal -remove; prep -flatten -top bira; bwmuxmap; write_verilog -noattr $out/bira_prep.v"

@@ -1,32 +1,15 @@
-# Release 1.2: release 1.1's final database with the fuse-word parity and revision
-# ECO. Release 1.1's own configuration is the one at its commit, which the base
-# build runs.
 include = "signoff/bira.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 patience = 4
 
-# the ECO's folder; -D eco=... judges another build of it
+# the flow's folder; -D flow=... judges another build of it
 [vars]
-eco = "build/eco/flow"
+flow = "build/flow"
 
-# the changed RTL's synthesis, with the flow's own settings
 [files]
-synth = "$eco/1_synth.v"
-odb = "$eco/7_final.odb"
-gds = "$eco/7_final.gds"
-
-# Everything stays as release 1.1 left it but for the patch's own cells. The new
-# cells (eco_1 to eco_92) count as no change to the kept items, and the patch adds
-# no clock sink. The cells excepted here are the 19 that drove the five changed
-# registers' old data inputs and read nothing else, which the patch removes
-# (build/eco/flow/reports/eco_removed.txt).
-[frozen]
-start = "build/base/build/flow/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_73814_", "_73815_", "_73816_", "_73817_", "_73818_", "_73819_",
-  "_86784_", "_86785_", "_86812_", "_86813_", "_86814_", "_86815_", "_86816_", "_86817_", "_86818_",
-  "_89235_", "_89236_", "_89252_", "_89253_"]
-reason = "the logic of release 1.1 that computed the old next state of the two FIFO entries' bits 24 and 16 and of PARAMS bit 8, removed by the patch since the new cells replace it and nothing else reads it"
+synth = "$flow/1_synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # The kit's fakeram model ORs each write into the old word, which no real
 # single-port SRAM does; the stores rely on a plain overwrite.

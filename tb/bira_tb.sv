@@ -9,6 +9,8 @@ module bira_tb;
   localparam longint STATUS_QUIET_PS  = 300000;
   localparam int     WATCHDOG_CYCLES = 150000;
   localparam int     MAX_ERRORS      = 25;
+  localparam int     REVISION        = 1;
+  localparam int     PLANNED_LANES   = 8;
 
   // Ports
   logic         clk;
@@ -422,7 +424,7 @@ module bira_tb;
     status = words[words.size() - 1];
     if (!is_status(status) || status_code(status) != code)
       return $sformatf("the status word does not give code %0d", code);
-    if (status[18:16] != 3'b000 || status[15:0] != pair.name)
+    if (status[18:17] != 2'b00 || status[15:0] != pair.name)
       return "the status word has nonzero spare bits or another pair's name";
 
     repaired_rows    = '0;
@@ -433,7 +435,7 @@ module bira_tb;
     columns_begun    = 0;
     for (int i = 0; i + 1 < words.size(); i++) begin
       word = words[i];
-      if (word[31] || word[25:24] != 2'b00 || word[15:0] != pair.name)
+      if (word[31] || word[25] != 1'b0 || word[15:0] != pair.name)
         return $sformatf("word %0d is not a repair word of this pair", i);
       side    = int'(word[30]);
       address = int'(word[23:16]);
@@ -758,6 +760,8 @@ module bira_tb;
   longint      search_cycles_sum;
   longint      search_candidates_sum;
   int          searches_measured;
+  int          parity_words;
+  int          parity_last_reads;
 
   // ---------------------------------------------------------------------------
   // Reset pins as seen by each clock
@@ -948,6 +952,9 @@ module bira_tb;
       word = fuse_data;
       if (word[31:30] == 2'b11)
         fail($sformatf("fuse word %08h has kind 11", word));
+      parity_words++;
+      if (!(^word))
+        fail($sformatf("fuse word %s has even parity; every fuse word has odd parity", word_text(word)));
       fuse_words.push_back(word);
       if (started_pairs.size() == 0) begin
         fail($sformatf("fuse word %s arrived while no pair was in progress", word_text(word)));
@@ -1168,6 +1175,13 @@ module bira_tb;
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit error, output bit done,
                           input bit immediate = 0);
     apb_access(1'b0, address, '0, data, error, done, immediate);
+
+    // LAST holds a status word as sent, or 0 after a core reset
+    if (done && !error && address[11:2] == REG_LAST[11:2] && data != 0) begin
+      parity_last_reads++;
+      if (!(^data))
+        fail($sformatf("LAST reads %s, which has even parity; a status word has odd parity", word_text(data)));
+    end
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error, output bit done);
@@ -1670,6 +1684,10 @@ module bira_tb;
     if (!done || error || data[7:0] == 0)
       fail($sformatf("PARAMS reads %08h%s; LANES must be nonzero", data, text_if(error, " with apb_pslverr")));
     lanes = int'(data[7:0]);
+    if (done && !error && data[15:8] != 8'(REVISION))
+      fail($sformatf("PARAMS reads %08h, revision %0d, but the design is revision %0d", data, data[15:8], REVISION));
+    if (done && !error && data[7:0] != 8'(PLANNED_LANES))
+      fail($sformatf("PARAMS reads %08h, LANES %0d, but the design has %0d lanes", data, data[7:0], PLANNED_LANES));
   endtask
 
   // Register map at the reset values, every CONFIG value, RO and unmapped accesses
@@ -1906,6 +1924,10 @@ module bira_tb;
     if (fuse_words.size() != 0)
       fail($sformatf("%0d fuse words arrived after the last status word", fuse_words.size()));
     check_counters(1'b0);
+    if (parity_words == 0)
+      fail("no fuse word was taken, so no parity was checked");
+    if (parity_last_reads == 0)
+      fail("LAST never read a status word, so its parity was not checked");
   endtask
 
   task automatic print_figures();
@@ -1913,6 +1935,7 @@ module bira_tb;
              status_checks_done, searches_judged[0], searches_judged[1], searches_judged[2]);
     $display("search counters: %0d searches against the cycle model and the tree's bounds, %0d after a stopped search or a reset not judged; %0d status words timed to the registers",
              searches_exact, searches_unjudged, latency_judged);
+    $display("parity: %0d fuse words and %0d reads of LAST checked", parity_words, parity_last_reads);
     $display("FIGURE cycles %0d", clock_cycle - start_cycle);
     if (test_name == "workload") begin
       if (beat_cycles_measured == 0)
@@ -2010,6 +2033,8 @@ module bira_tb;
     search_cycles_sum = 0;
     search_candidates_sum = 0;
     searches_measured = 0;
+    parity_words = 0;
+    parity_last_reads = 0;
     core_fall_edges = 0;
     core_rise_edges = 0;
     core_blocked = 0;

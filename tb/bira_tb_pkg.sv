@@ -73,12 +73,21 @@ package bira_tb_pkg;
     return code == CODE_MUST_REPAIR || code == CODE_OVERFLOW || code == CODE_NO_COVER || code == CODE_LIMIT_NOTHING;
   endfunction
 
+  // Odd parity over the word, in bit 16 of a status word and bit 24 of a repair word
+  function automatic logic [31:0] with_parity(logic [31:0] word);
+    logic [31:0] result;
+    result = word;
+    if (!(^word))
+      result[is_status(word) ? 16 : 24] = 1'b1;
+    return result;
+  endfunction
+
   function automatic logic [31:0] repair_word(bit column, bit pair_repair, int index, int address, logic [15:0] name);
-    return {1'b0, column, pair_repair, 3'(index), 2'b00, 8'(address), name};
+    return with_parity({1'b0, column, pair_repair, 3'(index), 2'b00, 8'(address), name});
   endfunction
 
   function automatic logic [31:0] status_word(int code, int rows_used, int columns_used, logic [15:0] name);
-    return {2'b10, 3'(code), 4'(rows_used), 4'(columns_used), 3'b000, name};
+    return with_parity({2'b10, 3'(code), 4'(rows_used), 4'(columns_used), 3'b000, name});
   endfunction
 
   // Text for a message, empty unless the condition holds
