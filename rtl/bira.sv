@@ -63,7 +63,7 @@ module bira #(
   logic [23:0] config_send_limit;
   logic        config_ack;
   logic        config_need;
-  logic        config_valid_next;
+  logic        config_held;
   logic [3:0]  cfg_sr;
   logic [3:0]  cfg_sc;
   logic [23:0] cfg_limit;
@@ -126,7 +126,7 @@ module bira #(
     .config_send_limit        (config_send_limit),
     .config_ack               (config_ack),
     .config_need              (config_need),
-    .config_valid_next        (config_valid_next),
+    .config_held              (config_held),
     .cfg_sr                   (cfg_sr),
     .cfg_sc                   (cfg_sc),
     .cfg_limit                (cfg_limit),
@@ -222,7 +222,7 @@ module bira #(
     .fail_pair           (fail_pair),
     .capture_allowed     (capture_allowed),
     .next_side           (next_side),
-    .config_valid_next   (config_valid_next),
+    .config_held         (config_held),
     .cfg_sr              (cfg_sr),
     .cfg_sc              (cfg_sc),
     .cfg_limit           (cfg_limit),

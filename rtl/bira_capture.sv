@@ -23,7 +23,7 @@ module bira_capture (
 
   input  logic         capture_allowed,
   input  logic         next_side,
-  input  logic         config_valid_next,
+  input  logic         config_held,
   input  logic [3:0]   cfg_sr,
   input  logic [3:0]   cfg_sc,
   input  logic [23:0]  cfg_limit,
@@ -237,14 +237,14 @@ module bira_capture (
 
   // Outside a pair, ready waits one cycle after a first record while the
   // sequencer moves next_side on, so capture_allowed always speaks of the side
-  // that the next record will use. Ready follows the configuration's valid
-  // flag as it stands after this edge, so that no record is taken in the cycle
-  // after the core link loads a configuration that is not valid.
+  // that the next record will use. Ready also drops for a cycle whenever the
+  // core link takes a configuration, so that no first record meets fields
+  // that arrived with CONFIGURED clear.
   always_ff @(posedge clk) begin
     if (rst_port) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= in_pair_next || (capture_allowed && config_valid_next && !take_first && !capture_start);
+      ready_q <= in_pair_next || (capture_allowed && config_held && !take_first && !capture_start);
     end
   end
 

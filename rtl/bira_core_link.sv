@@ -19,7 +19,7 @@ module bira_core_link (
   output logic        config_ack,
   output logic        config_need,
 
-  output logic        config_valid_next,
+  output logic        config_held,
   output logic [3:0]  cfg_sr,
   output logic [3:0]  cfg_sc,
   output logic [23:0] cfg_limit,
@@ -74,7 +74,7 @@ module bira_core_link (
   logic config_capture;
 
   assign config_capture = config_armed_q && req_sync && !config_ack;
-  assign config_valid_next = config_capture ? config_send_configured : config_valid;
+  assign config_held = config_valid && !config_capture;
 
   always_ff @(posedge clk) begin
     if (rst) begin
