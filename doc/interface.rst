@@ -115,7 +115,7 @@ Records are taken at one per cycle. The figure ``fail_beats_per_cycle`` is the n
 Fuse words
 ----------
 
-For every pair, the block sends its repair words and then exactly one status word. The words of one pair are sent together, and pairs are reported in the order in which they were received. The row words come first, in ascending spare index, then the column words in ascending spare index, then the status word.
+For every pair, the block sends its repair words and then exactly one status word. No word of another pair comes between the words of one pair, although idle cycles may, and pairs are reported in the order in which they were received. The row words come first, in ascending spare index, then the column words in ascending spare index, then the status word.
 
 Every fuse word has odd parity. Its parity bit (bit 24 of a repair word, bit 16 of a status word) is set so that the XOR of all 32 bits of the word, parity bit included, is 1. An all-zero word, as a stuck or idle link would give, is therefore never a valid fuse word.
 
@@ -193,7 +193,7 @@ Lines
    A row is faulty when its last record has a nonzero mask. Rows 2*k* and 2*k* + 1 are a word-line neighbor short when both are faulty and their masks are equal. They then form one row line at address 2*k* with cost 2. Every other faulty row is a row line of cost 1. A column is faulty when some faulty row fails in it. Columns 2*k* and 2*k* + 1 are a bitline-pair short when both are faulty and every faulty row fails in both or in neither. They then form one column line at address 2*k* with cost 2. Every other faulty column is a column line of cost 1. A line of cost 2 needs two spares at indices 2*j* and 2*j* + 1.
 
 Must-repair
-   Let SR' and SC' be the spare rows and spare columns left, starting at SR and SC. A row line that is not repaired yet must be repaired when its fails in columns that are not repaired number more than SC'. A column line that is not repaired yet must be repaired when the rows that are not repaired and fail in it number more than SR'. Fails and rows are counted singly here, so a line of cost 2 counts twice. Repairing a line lowers SR' or SC' by its cost. The rules are applied until nothing changes. If SR' or SC' ever falls below 0, the result is code 1. Because repairing a line never takes another line out of must-repair, the outcome does not depend on the order in which the rules are applied.
+   Let SR' and SC' be the spare rows and spare columns left, starting at SR and SC. A row line that is not repaired yet must be repaired when its fails in columns that are not repaired number more than SC'. A column line that is not repaired yet must be repaired when the rows that are not repaired and fail in it number more than SR'. A row line counts the columns in which it fails, a bitline-pair column line as 2, and a column line counts the rows that fail in it, a neighbor-short row line as 2. Repairing a line lowers SR' or SC' by its cost. The rules are applied until nothing changes. If SR' or SC' ever falls below 0, the result is code 1. Because repairing a line never takes another line out of must-repair, the outcome does not depend on the order in which the rules are applied.
 
 Compaction
    The remaining row lines are those not repaired that still fail in a column not repaired. The remaining column lines are those not repaired in which a remaining row fails. If more than 32 of either remain, the result is code 2. Otherwise the remaining row lines are numbered 0 upwards in ascending address, and so are the remaining column lines, and fail matrix entry (*i*, *j*) is 1 when row line *i* fails in column line *j*.
@@ -214,7 +214,7 @@ Configuration
 
 The core uses the number of spare rows SR, spare columns SC and the search cycle limit. Each pair uses the values that the core holds when its first record is taken, so a write during a pair takes effect from the next pair.
 
-The register block in the ``pclk`` domain sends all configuration fields to the core whenever a field is written, whenever ``presetn`` ends, and whenever the core asks for them after ``rst_n`` ends. The core holds a valid configuration once such a transfer has completed with CONFIGURED set. Until then the first record of a new pair waits, and a pair already in progress goes on with the values that it took at its first record. After ``presetn`` alone the registers return to their reset values with CONFIGURED clear, so new pairs wait until software writes CONFIG again. Software can see that its latest write has reached the core in STATUS.LOADED.
+The register block in the ``pclk`` domain sends all configuration fields to the core whenever a field is written, whenever ``presetn`` ends, and whenever the core asks for them after ``rst_n`` ends. The core holds a valid configuration once such a transfer has completed with CONFIGURED set. Until then the first record of a new pair waits, and a pair already in progress goes on with the values that it took at its first record. After ``presetn`` alone the registers return to their reset values with CONFIGURED clear, so new pairs wait until software writes CONFIG again. Until those reset values reach the core, a new pair can still start with the values that the core held. Software can see that its latest write has reached the core in STATUS.LOADED. Every CONFIG or LIMIT write that completes without ``apb_pslverr``, also one that changes no value, clears LOADED until the core holds the values.
 
 Registers
 ---------
@@ -244,7 +244,7 @@ Every register is 32 bits wide, at a word address (``apb_paddr[1:0]`` is ignored
    * - 0x00C
      - STATUS
      - RO
-     - [0] CONFIGURED, [1] LOADED (the core holds the current register values), [2] CORE_RESET (set from when the register block sees the core in reset, or from the end of ``presetn``, until the core's counters next arrive)
+     - [0] CONFIGURED, [1] LOADED (the core holds the current register values), [2] CORE_RESET (set by the fifth ``pclk`` edge after ``rst_n`` falls, and from the end of ``presetn``, until the core's counters next arrive)
    * - 0x010
      - PAIRS
      - RO, core
@@ -268,14 +268,14 @@ Every register is 32 bits wide, at a word address (``apb_paddr[1:0]`` is ignored
 
 Bits that the table does not list read 0, and a write ignores them.
 
-Registers marked *core* are copies of the core's counters, which the core sends over whenever they change, when it leaves reset and after ``presetn`` ends. They change when a status word is taken at the fuse port. PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES change together, so values read between two status words belong to one pair. When no other status word was taken and no reset pin changed in the 300 ns before, the *core* registers show a status word's pair from the fifth ``pclk`` edge after the word is taken. A read of a *core* register while STATUS.CORE_RESET is 1 completes with ``apb_pslverr`` and reads 0. After a reset the counters arrive, and CORE_RESET clears, from the fifth ``pclk`` edge after ``rst_n`` rises or from the seventh after ``presetn`` rises. When both resets were asserted, the later of the two applies. Both clocks must be running. A write to a read-only register or any access to an unmapped offset completes with ``apb_pslverr`` and changes nothing (reads give 0).
+Registers marked *core* are copies of the core's counters, which the core sends over whenever they change, when it leaves reset and after ``presetn`` ends. They change when a status word is taken at the fuse port. PAIRS, LAST, SEARCH_CYCLES and SEARCH_CANDIDATES change together, so values read between two status words belong to one pair. When no other status word was taken and no reset pin changed in the 300 ns before, the *core* registers show a status word's pair by the fifth ``pclk`` edge after the word is taken at the latest. Otherwise they show the latest pair within 1 us of its status word, or once CORE_RESET clears if that is later. A read of a *core* register while STATUS.CORE_RESET is 1 completes with ``apb_pslverr`` and reads 0. After a reset the counters arrive, and CORE_RESET clears, by the fifth ``pclk`` edge after ``rst_n`` rises or by the tenth after ``presetn`` rises at the latest. When both resets were asserted, the later of the two applies. Both clocks must be running. A write to a read-only register or any access to an unmapped offset completes with ``apb_pslverr`` and changes nothing (reads give 0).
 
-The figure ``candidates_per_cycle`` is SEARCH_CANDIDATES divided by SEARCH_CYCLES, taken over searches of at least 2,000 cycles, and must be at least 0.95 times LANES.
+The figure ``candidates_per_cycle`` is SEARCH_CANDIDATES divided by SEARCH_CYCLES, taken over searches of at least 2,000 cycles, and must be at least 0.95 times LANES for the delivered LANES = 8. Other lane counts do not reach it: the plan's trial runs of the search gave 0.65 times LANES at 6, 0.79 at 10 and 0.66 at 12.
 
 Resets
 ------
 
-``rst_n`` resets the core (``clk`` domain) and ``presetn`` the register block (``pclk`` domain). Each is synchronized to its clock at assertion and at release by three flops. Counting the first clock edge after the pin changes as edge 1, the handshake outputs fall at edge 3, the logic enters reset at edge 4, and after release the logic leaves reset at edge 4 and the handshake outputs may rise from edge 4. A pin that changes close to an edge can move each of these by one edge. Every handshake output changes only at a clock edge. From the edge at which the logic enters reset, no transfer completes on its ports: ``fail_ready`` and ``fuse_valid`` are 0 while the core is in reset, and ``apb_pready`` is 0 while the register block is in reset. A transfer can still complete at the edges between the fall of the pin and the entry into reset, and it then belongs to the state that the reset discards.
+``rst_n`` resets the core (``clk`` domain) and ``presetn`` the register block (``pclk`` domain). Each is synchronized to its clock at assertion and at release by three flops. Counting the first clock edge after the pin changes as edge 1, the handshake outputs fall at edge 3, the logic enters reset at edge 4, and after release the logic leaves reset at edge 4 and the handshake outputs may rise from edge 4. A pin that changes close to an edge can move each of these by one edge. Every handshake output changes only at a clock edge. From the edge at which the logic enters reset, no transfer completes on its ports: ``fail_ready`` and ``fuse_valid`` are 0 while the core is in reset, and ``apb_pready`` is 0 while the register block is in reset. No APB access may be in progress while ``presetn`` is low, since the requester is reset with it, as with AMBA APB's PRESETn. A transfer can still complete at the edges between the fall of the pin and the entry into reset, and it then belongs to the state that the reset discards.
 
 Each reset must stay low for at least 40 ns (four ``pclk`` periods), alone or together, which covers both synchronizers and every handshake between the domains.
 
@@ -285,7 +285,7 @@ Each reset must stay low for at least 40 ns (four ``pclk`` periods), alone or to
    The block marks no cut pair, and parity cannot show one because every word taken is whole. So the fuse programmer must find a cut pair's repair words from the status words alone. At each status word it counts back over the repair words taken since the previous status word, first the column words until their spares add up to the used column count, then the row words until theirs add up to the used row count (a pair-repair word counts 2). Those are the pair's words, and every earlier word since the previous status word belongs to a cut pair and must be discarded. For example, pair 0x1234 with SR = 2 and SC = 2 (the Example under Repair result) has sent 0x00051234 when ``rst_n`` cuts it. It is sent again after CONFIG was changed to SR = 0 and SC = 8, and gives 0x600A1234, 0x49071234, 0x4D091234, 0x500C1234 and the status word 0x80291234 (no rows, five columns). Counting back five column spares leaves 0x00051234, which is discarded.
 
 ``presetn`` alone
-   The registers return to their reset values (CONFIG 0, LIMIT 0, CONFIGURED clear), and this configuration is sent to the core. The core finishes the pairs that it holds with the values that they took at their first record, and no new pair starts until CONFIG is written. The core sends its counters again, so the *core* registers read their current values once STATUS.CORE_RESET clears (see Registers).
+   The registers return to their reset values (CONFIG 0, LIMIT 0, CONFIGURED clear), and this configuration is sent to the core. The core finishes the pairs that it holds with the values that they took at their first record, and once the reset values have reached it, no new pair starts until CONFIG is written (see Configuration). The core sends its counters again, so the *core* registers read their current values once STATUS.CORE_RESET clears (see Registers).
 
 Both together
    The block starts as after power-up, whichever pin rises first. Software must write CONFIG before pairs are taken.
@@ -306,5 +306,5 @@ Change history
      - 1.0, 1.1
      - First design. Bits 25:24 of a repair word and bits 18:16 of a status word are 0, and PARAMS[15:8] reads 0
    * - 1
-     - 1.2
+     - 1.2, 1.3
      - Parity bit in every fuse word (bit 24 of a repair word, bit 16 of a status word, also in LAST), and the REVISION field in PARAMS[15:8]. Nothing else seen at the ports or registers changes

@@ -342,4 +342,4 @@ Power
 
 Signals route on M2 to M7. The grid is M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps, with M5 straps over each macro's M4 rails. The static IR-drop limit is 2.5% of each rail (17.5 mV at the typical 0.70 V), with 3.0 mW for each 256 x 128 macro and 1.6 mW for each 256 x 64 macro. The macros alone draw 21.2 mW and the flop clocks about 8.6 mW on about 0.03 mm², which is 1.3 to 1.6 W/mm². A grid fed over all its top straps would show almost no drop, so sign-off feeds it only at the base die's power bump positions, taken as a 55 um grid of points on the M9 straps, with the M9 straps to be widened under each point. The first sign-off run fed the grid at those points with the straps not yet widened and read 3.0% (run signoff-2), which is still open. The block is flat, so the whole 2.5% belongs to it.
 
-The macro models have only a typical timing view, so their arcs carry a 10% derate, and figures that rest on them are estimates.
+The macro models have only a typical timing view, so their arcs carry a 10% derate (delays 10% shorter early and longer late, setup and hold times 10% longer), and figures that rest on them are estimates.

@@ -1,7 +1,8 @@
-# Worst setup and hold slack of the block at each group of ports, at one corner,
-# for the port budgets of the integration notes. It reads the final database with
-# its extracted parasitics and a mode's constraints as written (driving cells and
-# loads included), in a session with that corner's libraries alone.
+# Worst setup and hold slack of the block at each group of ports, and at the SRAM
+# macros' inputs, at one corner, for the port budgets of the integration notes. It
+# reads the final database with its extracted parasitics and a mode's constraints
+# as written (driving cells and loads included), in a session with that corner's
+# libraries alone.
 #
 # BIRA_PORT_CORNER (SS, TT or FF), BIRA_PORT_MODE (func or shift), BIRA_PORT_SPEF
 # and BIRA_PORT_OUT name the corner, mode, parasitics and report. A group without
@@ -119,6 +120,31 @@ foreach {name direction patterns} $groups {
   }
   puts $report $line
 }
+
+# the SRAM macros' data and control inputs, with their derated setup and hold checks
+set macro_pins {}
+foreach inst [get_cells -quiet *] {
+  if {[string match fakeram_* [get_property $inst ref_name]]} {
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ne "clk"} { lappend macro_pins $pin }
+    }
+  }
+}
+if {[llength $macro_pins] != 984} { error "expected 984 macro inputs, found [llength $macro_pins]" }
+set line [format "%-10s %-4s %5d" macro_in in [llength $macro_pins]]
+foreach delay {max min} {
+  set worst ""
+  foreach path [find_timing_paths -to $macro_pins -path_delay $delay -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_pin [get_full_name [get_property $path endpoint]]
+    }
+  }
+  if {$worst eq ""} { error "no timed $delay path to a macro input in $mode at $corner" }
+  append line [format "  %8.1f  %-18s" $worst $worst_pin]
+}
+puts $report $line
 
 # every port is in one group, the clocks and supplies apart
 foreach port [get_ports *] {

@@ -501,6 +501,20 @@ module bira_tb;
         same = 0;
     if (same)
       return;
+
+    // A pair whose first record may meet either of two configurations is judged against both
+    if (alternative_pair.exists(pair_index)) begin
+      pair = pairs[alternative_pair[pair_index]];
+      same = pair.words == words.size();
+      foreach (words[i])
+        if (same && words[i] != expected_words[pair.first_word + i])
+          same = 0;
+      if (same) begin
+        pairs[pair_index].config_id = pair.config_id;
+        return;
+      end
+      pair = pairs[pair_index];
+    end
     if (pair.limited) begin
       problem = cover_problem(pair_index, words, CODE_LIMIT_COVER);
       if (problem == "")
@@ -762,6 +776,13 @@ module bira_tb;
   int          searches_measured;
   int          parity_words;
   int          parity_last_reads;
+  int          alternative_pair [int];
+  bit          fuse_take_armed;
+  longint      fuse_take_cycle;
+  bit          config_absent;
+  bit          apb_followup_off;
+  bit          core_followup_off;
+  longint      core_pin_fall_ps;
 
   // ---------------------------------------------------------------------------
   // Reset pins as seen by each clock
@@ -784,6 +805,7 @@ module bira_tb;
     in_pair = 0;
     ring_clean = 0;
     reset_change_ps = now_ps();
+    core_pin_fall_ps = now_ps();
   end
 
   always @(posedge rst_n) begin
@@ -898,6 +920,10 @@ module bira_tb;
     // The link never stalls inside a pair
     if (core_judging && rst_n && in_pair && !fail_ready)
       fail($sformatf("fail_ready is 0 inside pair %04h after its first record was taken", fail_pair));
+
+    // Outside a pair the core takes nothing while STATUS has shown it without a valid configuration
+    if (core_judging && !core_blocked && config_absent && !in_pair && fail_ready)
+      fail("fail_ready is 1 outside a pair after STATUS read LOADED with CONFIGURED clear, and CONFIG has not been written since");
 
     // Fail record taken
     if (core_judging && !core_blocked && fail_valid && fail_ready) begin
@@ -1037,6 +1063,10 @@ module bira_tb;
       ready = 0;
     if (check_before_status && is_status(fuse_data) && !status_examined)
       ready = 0;
+
+    // A directed test takes the waiting word at one chosen edge
+    if (fuse_take_armed)
+      ready = clock_cycle + 1 == fuse_take_cycle;
     fuse_ready <= ready;
 
     // Watchdog and cap
@@ -1187,6 +1217,8 @@ module bira_tb;
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit error, output bit done);
     logic [31:0] unused;
     apb_access(1'b1, address, data, unused, error, done);
+    if (done && !error && address[11:2] == REG_CONFIG[11:2])
+      config_absent = 0;
   endtask
 
   // A read that must succeed with a given value under a mask
@@ -1251,6 +1283,8 @@ module bira_tb;
         poll_read(REG_STATUS, 32'h2, 32'h3, 3000, "STATUS after an APB reset", found);
         if (generation != apb_generation)
           continue;
+        if (found)
+          config_absent = 1;
         if (collector_queue.size() > 0 && !collector_started) begin
           collector_force = collector_queue[0];
           no_start_reason = "the APB reset cleared CONFIGURED and CONFIG has not been written since";
@@ -1505,11 +1539,17 @@ module bira_tb;
   // Resets
 
   // Both edges of the pulse are kept clear of every clock edge
-  task automatic pulse_reset(input bit core, input bit apb, input longint length_ps);
+  function automatic longint pulse_start(longint time_ps, longint length_ps);
     longint start_ps;
-    start_ps = now_ps();
+    start_ps = time_ps;
     while (near_any_edge(start_ps) || near_any_edge(start_ps + length_ps))
       start_ps += 13;
+    return start_ps;
+  endfunction
+
+  task automatic pulse_reset(input bit core, input bit apb, input longint length_ps);
+    longint start_ps;
+    start_ps = pulse_start(now_ps(), length_ps);
     #(real'(start_ps - now_ps()) / 1000.0);
     if (core)
       rst_n = 1'b0;
@@ -1532,6 +1572,8 @@ module bira_tb;
     int          generation;
     forever begin
       @(posedge presetn);
+      if (apb_followup_off)
+        continue;
       apb_followup_busy = 1;
       generation = apb_generation;
 
@@ -1577,7 +1619,7 @@ module bira_tb;
     forever begin
       @(posedge rst_n);
       #0.1;
-      if (!apb_settled())
+      if (!apb_settled() || core_followup_off)
         continue;
       apb_read(REG_PAIRS, data, error, done);
       if (done && data[15:0] > 16'(pairs_since_core_reset))
@@ -1907,6 +1949,469 @@ module bira_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed reset tests
+
+  function automatic int add_pair(int config_id, logic [15:0] name, logic [7:0] rows [$], logic [255:0] masks [$],
+                                  logic [31:0] words [$]);
+    record_t entry;
+    pair_t   pair;
+    pair = '0;
+    pair.first_record = records.size();
+    pair.records      = rows.size();
+    pair.config_id    = config_id;
+    pair.name         = name;
+    pair.first_word   = expected_words.size();
+    pair.words        = words.size();
+    foreach (rows[i]) begin
+      entry = '0;
+      entry.row  = rows[i];
+      entry.mask = masks[i];
+      entry.last = i == rows.size() - 1;
+      entry.name = name;
+      records.push_back(entry);
+    end
+    foreach (words[i])
+      expected_words.push_back(words[i]);
+    pairs.push_back(pair);
+    return pairs.size() - 1;
+  endfunction
+
+  function automatic logic [255:0] columns_mask(int columns [$]);
+    logic [255:0] mask;
+    mask = '0;
+    foreach (columns[i])
+      mask[columns[i]] = 1'b1;
+    return mask;
+  endfunction
+
+  // Rows 10, 30, 50 and 70 with two column shorts: SR 4 and SC 3 repair rows 10 and 50 and columns 40
+  // and 80, while SR 0 and SC 0 leave must-repair rows without spares (code 1)
+  function automatic int add_spread_pair(int config_id, logic [15:0] name);
+    logic [7:0]   rows [$];
+    logic [255:0] masks [$];
+    logic [31:0]  words [$];
+    rows = '{8'd10, 8'd30, 8'd50, 8'd70};
+    masks.push_back(columns_mask('{20, 21}));
+    masks.push_back(columns_mask('{40}));
+    masks.push_back(columns_mask('{60, 61, 62}));
+    masks.push_back(columns_mask('{80}));
+    if (configs[config_id].spare_rows == 0) begin
+      words.push_back(status_word(CODE_MUST_REPAIR, 0, 0, name));
+    end else begin
+      words.push_back(repair_word(1'b0, 1'b0, 0, 10, name));
+      words.push_back(repair_word(1'b0, 1'b0, 1, 50, name));
+      words.push_back(repair_word(1'b1, 1'b0, 0, 40, name));
+      words.push_back(repair_word(1'b1, 1'b0, 1, 80, name));
+      words.push_back(status_word(CODE_REPAIRED, 2, 2, name));
+    end
+    return add_pair(config_id, name, rows, masks, words);
+  endfunction
+
+  // Rows 5, 9 and 13 need a search with SR 2 and SC 2, which a LIMIT of 3 stops before any verdict
+  function automatic int add_search_pair(int config_id, logic [15:0] name);
+    logic [7:0]   rows [$];
+    logic [255:0] masks [$];
+    logic [31:0]  words [$];
+    rows = '{8'd5, 8'd9, 8'd13};
+    masks.push_back(columns_mask('{9, 10}));
+    masks.push_back(columns_mask('{10, 12}));
+    masks.push_back(columns_mask('{9, 12}));
+    if (configs[config_id].limit != 0) begin
+      words.push_back(status_word(CODE_LIMIT_NOTHING, 0, 0, name));
+    end else begin
+      words.push_back(repair_word(1'b0, 1'b0, 0, 5, name));
+      words.push_back(repair_word(1'b0, 1'b0, 1, 9, name));
+      words.push_back(repair_word(1'b1, 1'b0, 0, 9, name));
+      words.push_back(repair_word(1'b1, 1'b0, 1, 12, name));
+      words.push_back(status_word(CODE_REPAIRED, 2, 2, name));
+    end
+    return add_pair(config_id, name, rows, masks, words);
+  endfunction
+
+  // Row 33 failing at column 77: one column spare when SC is 1 or more, else one row spare
+  function automatic int add_single_pair(int config_id, logic [15:0] name);
+    logic [7:0]   rows [$];
+    logic [255:0] masks [$];
+    logic [31:0]  words [$];
+    rows = '{8'd33};
+    masks.push_back(columns_mask('{77}));
+    if (configs[config_id].spare_columns == 0) begin
+      words.push_back(repair_word(1'b0, 1'b0, 0, 33, name));
+      words.push_back(status_word(CODE_REPAIRED, 1, 0, name));
+    end else begin
+      words.push_back(repair_word(1'b1, 1'b0, 0, 77, name));
+      words.push_back(status_word(CODE_REPAIRED, 0, 1, name));
+    end
+    return add_pair(config_id, name, rows, masks, words);
+  endfunction
+
+  // One record with SR 0 and SC 0: a zero mask gives code 0, a fail gives code 1, each a lone status word
+  function automatic int add_lone_pair(int config_id, logic [15:0] name, bit failing);
+    logic [7:0]   rows [$];
+    logic [255:0] masks [$];
+    logic [31:0]  words [$];
+    rows = '{8'(name)};
+    masks.push_back(failing ? columns_mask('{int'(name[11:4])}) : '0);
+    words.push_back(status_word(failing ? CODE_MUST_REPAIR : CODE_REPAIRED, 0, 0, name));
+    return add_pair(config_id, name, rows, masks, words);
+  endfunction
+
+  task automatic write_config(input int config_id);
+    bit error;
+    bit done;
+    apb_write(REG_LIMIT, {8'h0, configs[config_id].limit}, error, done);
+    if (!done || error)
+      fail("a LIMIT write failed");
+    apb_write(REG_CONFIG, {24'h0, configs[config_id].spare_columns, configs[config_id].spare_rows}, error, done);
+    if (!done || error)
+      fail("a legal CONFIG write failed");
+  endtask
+
+  // First pclk edge after a time that lies off every edge, and the clk edge number at or after a time
+  function automatic longint pclk_edge_after(longint time_ps);
+    if (time_ps < pclk_first_rise_ps)
+      return pclk_first_rise_ps;
+    return pclk_first_rise_ps + ((time_ps - pclk_first_rise_ps) / PCLK_PERIOD_PS + 1) * PCLK_PERIOD_PS;
+  endfunction
+
+  function automatic longint clk_cycle_at(longint time_ps);
+    longint period_ps;
+    period_ps = 2 * clk_half_ps;
+    return (time_ps - clk_first_rise_ps + period_ps - 1) / period_ps + 1;
+  endfunction
+
+  task automatic delayed_reset(input bit core, input bit apb, input longint start_ps, input longint length_ps);
+    #(real'(start_ps - now_ps()) / 1000.0);
+    pulse_reset(core, apb, length_ps);
+  endtask
+
+  // CONFIG or LIMIT written while rst_n is low, at each point of one pulse and in the second of two
+  // pulses that cut the transfer answering the first. A pair offered as rst_n rises must take the
+  // written values.
+  task automatic reset_core_config_test();
+    int          spread_configs [2];
+    int          search_configs [2];
+    int          held_config;
+    int          written_config;
+    int          pair;
+    int          edges;
+    int          clear_edge;
+    int          latest_clear;
+    int          latest_set;
+    bit          twice;
+    bit          limit_write;
+    bit          error;
+    bit          done;
+    bit          found;
+    logic [31:0] data;
+    longint      base_ps;
+    longint      start_ps;
+    longint      second_ps;
+    longint      rise_ps;
+    longint      written_ps;
+    int          write_edge;
+    int          offset_ns;
+
+    spread_configs[0] = add_config(4, 3, 0);
+    spread_configs[1] = add_config(0, 0, 0);
+    search_configs[0] = add_config(2, 2, 0);
+    search_configs[1] = add_config(2, 2, 3);
+    latest_clear = 0;
+    latest_set = 0;
+    for (int step = 0; step < 39 + 25; step++) begin
+      twice       = step >= 39;
+      limit_write = step % 2 == 1;
+      offset_ns   = twice ? 1 + 2 * (step - 39) : 1 + step;
+      held_config = limit_write ? search_configs[(step / 2) % 2] : spread_configs[(step / 2) % 2];
+      written_config = limit_write ? search_configs[1 - (step / 2) % 2] : spread_configs[1 - (step / 2) % 2];
+
+      wait_idle("before a core reset step");
+      while (configuring || apb_followup_busy)
+        @(posedge clk);
+      write_config(held_config);
+      poll_read(REG_STATUS, 32'h3, 32'h7, 2000, "STATUS.LOADED before a core reset step", found);
+      register_config_id = held_config;
+
+      // One pulse: the write lands offset_ns into it. Two pulses: the second falls offset_ns after the
+      // first rises, and the write lands 5 to 38 ns into the second.
+      @(posedge pclk);
+      base_ps = now_ps();
+      if (!twice) begin
+        write_edge = 6;
+        start_ps = pulse_start(base_ps + 60000 - longint'(offset_ns) * 1000, RESET_MINIMUM_PS);
+        rise_ps = start_ps + RESET_MINIMUM_PS;
+        fork
+          delayed_reset(1'b1, 1'b0, start_ps, RESET_MINIMUM_PS);
+        join_none
+      end else begin
+        start_ps = pulse_start(base_ps + 5300, RESET_MINIMUM_PS);
+        second_ps = pulse_start(start_ps + RESET_MINIMUM_PS + longint'(offset_ns) * 1000, RESET_MINIMUM_PS);
+        rise_ps = second_ps + RESET_MINIMUM_PS;
+        write_edge = int'((second_ps + longint'(5 + 7 * (step - 39) % 25) * 1000 - base_ps + PCLK_PERIOD_PS - 1) / PCLK_PERIOD_PS);
+        // The read after the first rise would delay the write
+        core_followup_off = 1;
+        fork
+          begin
+            delayed_reset(1'b1, 1'b0, start_ps, RESET_MINIMUM_PS);
+            delayed_reset(1'b1, 1'b0, second_ps, RESET_MINIMUM_PS);
+          end
+        join_none
+      end
+      repeat (write_edge - 3)
+        @(posedge pclk);
+      if (limit_write)
+        apb_write(REG_LIMIT, {8'h0, configs[written_config].limit}, error, done);
+      else
+        apb_write(REG_CONFIG, {24'h0, configs[written_config].spare_columns, configs[written_config].spare_rows}, error, done);
+      written_ps = apb_last_end_ps;
+      if (!done || error)
+        fail("a write during a core reset failed");
+      register_config_id = written_config;
+      if (!rst_n)
+        @(posedge rst_n);
+      if (now_ps() != rise_ps || written_ps <= core_pin_fall_ps)
+        fail($sformatf("the write at %0d ps missed the core reset pulse from %0d to %0d ps", written_ps, core_pin_fall_ps, rise_ps));
+      core_followup_off = 0;
+
+      pair = limit_write ? add_search_pair(written_config, 16'(16'h9600 + step)) : add_spread_pair(written_config, 16'(16'h9600 + step));
+      collector_queue.push_back(pair);
+      if (trace)
+        $display("core reset step %0d: %s written %0d ps into the pulse, pair %04h offered at %s", step,
+                 limit_write ? string'("LIMIT") : string'("CONFIG"), written_ps - core_pin_fall_ps, pairs[pair].name, now_text());
+
+      // CORE_RESET as the core's counters arrive, read back to back
+      clear_edge = 0;
+      for (int i = 0; i < 20 && clear_edge == 0; i++) begin
+        apb_read(REG_STATUS, data, error, done);
+        if (!done || error || !rst_n)
+          break;
+        edges = pclk_edges_between(rise_ps, apb_last_end_ps - PCLK_PERIOD_PS);
+        if (data[2])
+          latest_set = edges > latest_set ? edges : latest_set;
+        else
+          clear_edge = edges;
+      end
+      if (clear_edge == 0)
+        fail("STATUS.CORE_RESET did not clear after a core reset");
+      latest_clear = clear_edge > latest_clear ? clear_edge : latest_clear;
+    end
+    wait_idle("after the core reset steps");
+    $display("core reset: STATUS.CORE_RESET read 1 at pclk edge %0d and 0 from edge %0d after rst_n rose, at the latest",
+             latest_set, latest_clear);
+  endtask
+
+  // A first record offered in each clk cycle from 10 ns before presetn rises to 70 ns after. It is
+  // taken with the values that the core held, or waits for CONFIG and takes the values written then.
+  task automatic reset_apb_ready_test();
+    int     held;
+    int     rewritten;
+    int     pair;
+    bit     found;
+    longint start_ps;
+
+    held      = add_config(8, 1, 0);
+    rewritten = add_config(8, 0, 0);
+    wait_idle("before the APB reset steps");
+    hold_after_status = 0;
+    check_before_status = 0;
+    for (int step = 0; step <= 80; step++) begin
+      wait_idle("before an APB reset step");
+      while (configuring || apb_followup_busy || apb_check_pending)
+        @(posedge clk);
+      write_config(held);
+      poll_read(REG_STATUS, 32'h3, 32'h7, 2000, "STATUS.LOADED before an APB reset step", found);
+      register_config_id = held;
+
+      @(posedge pclk);
+      start_ps = pulse_start(now_ps() + 3300, RESET_MINIMUM_PS);
+      fork
+        delayed_reset(1'b0, 1'b1, start_ps, RESET_MINIMUM_PS);
+      join_none
+      #(real'(start_ps + RESET_MINIMUM_PS + longint'(step - 10) * 1000 - now_ps()) / 1000.0);
+      pair = add_single_pair(rewritten, 16'(16'h3B00 + step));
+      alternative_pair[pair] = add_single_pair(held, 16'(16'h3B00 + step));
+      collector_force = pair;
+      collector_queue.push_back(pair);
+      if (trace)
+        $display("APB reset step %0d: pair %04h offered %0d ns after presetn rose", step, pairs[pair].name, step - 10);
+    end
+    wait_idle("after the APB reset steps");
+    hold_after_status = 1;
+    check_before_status = 1;
+  endtask
+
+  // Core registers read back to back from the end of an APB reset: the first read without
+  // apb_pslverr, and every one after it, shows the latest pair reported before the register block
+  // left reset. Later pairs may show from their own status word on.
+  task automatic read_counters_after_apb_reset(input longint rise_ps, input longint leave_ps, input longint take_ps,
+                                               input logic [31:0] previous_pairs, input logic [31:0] previous_last,
+                                               input bit late_start, inout int latest_error, inout int latest_clear);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] previous;
+    logic [11:0] address;
+    bit          error;
+    bit          done;
+    bit          strict;
+    bit          cleared;
+    bit          caught_up [2];
+    int          clean_reads [2];
+    int          edges;
+    int          which;
+
+    strict = take_ps < leave_ps;
+    cleared = 0;
+    caught_up = '{strict, strict};
+    clean_reads = '{0, 0};
+    repeat (late_start ? 4 : 2)
+      @(posedge pclk);
+    while (apb_lock)
+      @(posedge pclk);
+    for (int i = 0; i < 40 && (clean_reads[0] < 3 || clean_reads[1] < 3); i++) begin
+      which = (i + int'(late_start)) % 2;
+      address = which == 0 ? REG_LAST : REG_PAIRS;
+      expected = which == 0 ? last_status : {16'(unrepairable_since_core_reset), 16'(pairs_since_core_reset)};
+      previous = which == 0 ? previous_last : previous_pairs;
+      apb_read(address, data, error, done, i == 0);
+      if (!done || !presetn || !rst_n) begin
+        fail("a core register read after an APB reset did not complete");
+        return;
+      end
+      edges = pclk_edges_between(rise_ps, apb_last_end_ps - PCLK_PERIOD_PS);
+      if (error) begin
+        if (cleared)
+          fail($sformatf("%s read with apb_pslverr at pclk edge %0d after presetn rose, after an earlier read without it",
+                         which == 0 ? string'("LAST") : string'("PAIRS"), edges));
+        if (data != 0)
+          fail($sformatf("%s read with apb_pslverr gives %08h, not 0", which == 0 ? string'("LAST") : string'("PAIRS"), data));
+        latest_error = edges > latest_error ? edges : latest_error;
+        continue;
+      end
+      if (!cleared) begin
+        latest_clear = edges > latest_clear ? edges : latest_clear;
+        if (trace)
+          $display("first read without apb_pslverr at pclk edge %0d after presetn rose", edges);
+      end
+      cleared = 1;
+      clean_reads[which]++;
+      if (data == expected) begin
+        caught_up[which] = 1;
+      end else if (caught_up[which] || data != previous) begin
+        fail($sformatf("%s reads %08h at pclk edge %0d after presetn rose (read %0d without apb_pslverr), but the latest pair gives %08h%s",
+                       which == 0 ? string'("LAST") : string'("PAIRS"), data, edges, clean_reads[which], expected,
+                       strict ? string'(", taken before the register block left reset") : string'("")));
+        caught_up[which] = 1;
+      end
+    end
+    if (!cleared) begin
+      fail("the core registers still read with apb_pslverr 40 reads after an APB reset");
+      return;
+    end
+
+    // Pairs without a search read 0 in both search counters, and a late word has arrived by now
+    expect_read(REG_SEARCH_CYCLES, 32'h0, 32'hFFFF_FFFF, "SEARCH_CYCLES after an APB reset");
+    expect_read(REG_SEARCH_CANDIDATES, 32'h0, 32'hFFFF_FFFF, "SEARCH_CANDIDATES after an APB reset");
+    expect_read(REG_LAST, last_status, 32'hFFFF_FFFF, "LAST after an APB reset");
+    expect_read(REG_PAIRS, {16'(unrepairable_since_core_reset), 16'(pairs_since_core_reset)}, 32'hFFFF_FFFF,
+                "PAIRS after an APB reset");
+  endtask
+
+  // CONFIG written again after an APB reset, without the wait for a pair that must not start
+  task automatic set_config_after_apb_reset(input int config_id);
+    bit found;
+    write_config(config_id);
+    poll_read(REG_STATUS, 32'h3, 32'h7, 2000, "STATUS.LOADED after CONFIG", found);
+    apb_check_pending = 0;
+    register_config_id = config_id;
+  endtask
+
+  // A status word taken at each clk edge from 20 ns before presetn rises until after the register
+  // block leaves reset, then six status words during a long presetn
+  task automatic reset_apb_counters_test();
+    int          lone;
+    int          pair;
+    int          latest_error;
+    int          latest_clear;
+    logic [31:0] previous_pairs;
+    logic [31:0] previous_last;
+    longint      start_ps;
+    longint      rise_ps;
+    longint      leave_ps;
+    longint      take_ps;
+    longint      long_ps;
+
+    lone = add_config(0, 0, 0);
+    latest_error = 0;
+    latest_clear = 0;
+    wait_idle("before the APB counter steps");
+    while (configuring || apb_followup_busy)
+      @(posedge clk);
+    hold_after_status = 0;
+    check_before_status = 0;
+    apb_followup_off = 1;
+
+    for (int step = 0; step <= 64; step++) begin
+      wait_idle("before an APB counter step");
+      set_config_after_apb_reset(lone);
+      previous_pairs = {16'(unrepairable_since_core_reset), 16'(pairs_since_core_reset)};
+      previous_last = last_status;
+
+      // The status word waits until the chosen edge
+      fuse_take_armed = 1;
+      fuse_take_cycle = 0;
+      pair = add_lone_pair(lone, 16'(16'h8900 + step), step % 3 == 2);
+      collector_queue.push_back(pair);
+      while (!(fuse_valid && is_status(fuse_data) && !core_blocked && started_pairs.size() > 0))
+        @(posedge clk);
+
+      start_ps = pulse_start(now_ps() + 100000, RESET_MINIMUM_PS);
+      rise_ps = start_ps + RESET_MINIMUM_PS;
+      leave_ps = pclk_edge_after(rise_ps) + 3 * PCLK_PERIOD_PS;
+      fuse_take_cycle = clk_cycle_at(rise_ps + longint'(step - 20) * 1000);
+      take_ps = clk_first_rise_ps + (fuse_take_cycle - 1) * 2 * clk_half_ps;
+      fork
+        delayed_reset(1'b0, 1'b1, start_ps, RESET_MINIMUM_PS);
+      join_none
+      @(posedge presetn);
+      read_counters_after_apb_reset(rise_ps, leave_ps, take_ps, previous_pairs, previous_last, step % 2 == 1,
+                                    latest_error, latest_clear);
+      if (started_pairs.size() > 0)
+        fail($sformatf("the status word of pair %04h was not taken at %0d ps", pairs[pair].name, take_ps));
+      if (trace)
+        $display("APB counter step %0d: status word %08h taken %0d ps after presetn rose", step, last_status, last_status_ps - rise_ps);
+      fuse_take_armed = 0;
+    end
+
+    // Six pairs reported during a long presetn, in which the core keeps its configuration
+    wait_idle("before the long APB reset");
+    set_config_after_apb_reset(lone);
+    long_ps = 19000000;
+    fork
+      pulse_reset(1'b0, 1'b1, long_ps);
+    join_none
+    @(negedge presetn);
+    rise_ps = now_ps() + long_ps;
+    #0.1;
+    register_config_id = lone;
+    for (int i = 0; i < 6; i++) begin
+      #(real'(random_range(1000000, 2500000)) / 1000.0);
+      pair = add_lone_pair(lone, 16'(16'hC900 + i), i % 2 == 1);
+      collector_queue.push_back(pair);
+      wait_idle("a pair during the long APB reset");
+    end
+    if (!presetn)
+      @(posedge presetn);
+    register_config_id = -1;
+    read_counters_after_apb_reset(rise_ps, rise_ps, 0, '0, '0, 1'b0, latest_error, latest_clear);
+    $display("APB reset: core registers read with apb_pslverr at pclk edge %0d and without from edge %0d after presetn rose, at the latest",
+             latest_error, latest_clear);
+
+    apb_followup_off = 0;
+    hold_after_status = 1;
+    check_before_status = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
 
   task automatic setup_fuse(int ready_percent, int long_per_mille, int long_low, int long_high, int first_word_percent);
@@ -2035,6 +2540,12 @@ module bira_tb;
     searches_measured = 0;
     parity_words = 0;
     parity_last_reads = 0;
+    fuse_take_armed = 0;
+    fuse_take_cycle = 0;
+    config_absent = 0;
+    apb_followup_off = 0;
+    core_followup_off = 0;
+    core_pin_fall_ps = 0;
     core_fall_edges = 0;
     core_rise_edges = 0;
     core_blocked = 0;
@@ -2062,7 +2573,7 @@ module bira_tb;
       test_name = "smoke";
     case (test_name)
       "reset_core", "reset_apb", "reset_both": case_name = "random";
-      "apb": case_name = "smoke";
+      "apb", "reset_core_config", "reset_apb_ready", "reset_apb_counters": case_name = "smoke";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2147,9 +2658,17 @@ module bira_tb;
       "reset_core": begin
         core_reset_register_test();
         reset_sweep(1'b1, 1'b0, 26);
+        reset_core_config_test();
       end
-      "reset_apb":  reset_sweep(1'b0, 1'b1, 26);
+      "reset_apb": begin
+        reset_sweep(1'b0, 1'b1, 26);
+        reset_apb_ready_test();
+        reset_apb_counters_test();
+      end
       "reset_both": reset_sweep(1'b1, 1'b1, 26);
+      "reset_core_config":  reset_core_config_test();
+      "reset_apb_ready":    reset_apb_ready_test();
+      "reset_apb_counters": reset_apb_counters_test();
       default: ;
     endcase
 

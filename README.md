@@ -131,9 +131,11 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests and the vector check, the project's own check scripts on their test inputs (cell list and its stage reports, floorplan, clock report, hand-off views), the testbench in Verilator with assertions on, on release 1.2's RTL and bench (the frozen `rtl/` and `tb/` with the patches of `eco/` applied to copies in `build/eco/src`), once more on vectors with wrong search counters and on the two bad-input patches of the parity and revision checks (`tests/cases/eco_*.patch`), each of which must fail, `signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants` on release 1.2's RTL, the four-state reset simulation of it, the flow through global placement with its constraint audits, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift simulation of the chains as stitched at global placement. The testbench with assertions stays in CI because sign-off's own bench build leaves the assertions out. The scan shift simulation loads and unloads every flop of every chain and models every clock-gate flavour on the list, and its self-test breaks a chain, ties a scan enable low and gives it a clock gate without a model. The same script traces every scan flop's enable back to `scan_en` through buffers and an even number of inverters, and its self-test ties one high and inverts another.
+It runs the model's tests and the vector check, the project's own check scripts on their test inputs (cell list and its stage reports, floorplan, clock report, hand-off views), the testbench in Verilator with assertions on, once more on vectors with wrong search counters and on the two bad-input patches of the parity and revision checks (`tests/cases/parity_flipped.patch`, `tests/cases/revision_zero.patch`), each of which must fail, `signoff run signoff/bira.toml --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement with its constraint audits, the floorplan and scan target check, `signoff run --early` on the placed database, and the scan shift simulation of the chains as stitched at global placement. The testbench with assertions stays in CI because sign-off's own bench build leaves the assertions out. The scan shift simulation loads and unloads every flop of every chain and models every clock-gate flavour on the list, and its self-test breaks a chain, ties a scan enable low and gives it a clock gate without a model. The same script traces every scan flop's enable back to `scan_en` through buffers and an even number of inverters, and its self-test ties one high and inverts another.
 
-`make signoff` builds release 1.2: release 1.1 from its commit with its own sign-off (`make base`, in `build/base`), the reference synthesis of the patched RTL (`make eco-synth`), the patch list (`eco/netlist_diff.py`), and the ECO's patch, route, fill and timing stages (`eco/*.tcl`, databases `build/eco/flow/7_*.odb`). Each stage reruns only when its inputs' content changes. It then runs the project's own checks on the ECO's final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain, the clock report at SS, TT and FF and the summary of the cell-list reports of every stage) and `signoff run signoff/bira.toml` on every check. `make views` writes the hand-off views of the final database, checks them against each other, the plan's pin edges and a flat timing, and collects them with the final database and the cell-list reports of every stage, with a manifest, in `build/handoff/`. `make port-slack` reads the block's worst slack at each group of ports in `func` and `shift` at SS, TT and FF, and `make pins` lists the abstract's pins by edge, layer and order in runs/pins.txt. The flow's own targets build release 1.1's stages from `rtl/` in `build/flow`, as CI does through global placement: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`. The ECO's targets are `make eco-src`, `make eco-synth`, `make eco-patch`, `make eco-route`, `make eco-timing`, `make eco-gds` and `make eco-cells`. Other targets: `make bench`, `make eco-bench-selftest`, `make scan-shift`, `make reset-x`, `make clock-report CLOCK_DB=...`, `make cells-summary` (release 1.1's stages, runs/cells.rst), `make cells-summary-eco` (release 1.2's 17 stages, runs/cells-1.2.rst) and `make picture`. Two reports of the ECO are run by hand on a sign-off run's folders (runs/eco-2.rst): `eco/wire_diff.py` tells which nets' wiring changed between the start and final DEF that `frozen` writes, and `eco/slack_moves.py` traces every endpoint whose slack moved between two sign-off runs to the changed nets in its cone.
+`make signoff` builds the layout from `rtl/` in `build/flow`, one database a stage (synthesis, floorplan, scan, power grid, global and detailed placement, clock tree, timing repair, global and detailed routing, fill, the ECO stage for the last violations, GDS), each rerun only when its inputs' content changes. It then runs the project's own checks on the final database (floorplan and scan targets, SLVT share, cell list, four-state reset simulation, scan shift through every chain, the clock report at SS, TT and FF and the summary of the cell-list reports of every stage) and `signoff run signoff/bira.toml` on every check. The stages have their own targets: `make synth`, `make place`, `make cts`, `make grt`, `make route`, `make gds`. `make views` writes the hand-off views of the final database, checks them against each other, the plan's pin edges and a flat timing, and collects them with the final database and the cell-list reports of every stage, with a manifest, in `build/handoff/`. `make port-slack` reads the block's worst slack at each group of ports and at the SRAM macros' inputs in `func` and `shift` at SS, TT and FF, and `make pins` lists the abstract's pins by edge, layer and order in runs/pins.txt. Other targets: `make bench`, `make parity-selftest`, `make scan-shift`, `make reset-x`, `make clock-report CLOCK_DB=...`, `make cells-summary CELLS_SUMMARY=...` and `make picture`.
+
+Release 1.2's functional ECO (`eco/`: the RTL and bench patches, the netlist difference, the patch, route, fill and timing stages and two reports on them) is no longer part of the build. Its scripts run at commit `4fa4a3f`, whose `make signoff` builds release 1.1 from its commit and the ECO on it.
 
 ## Layout of the repository
 
@@ -147,7 +149,7 @@ It runs the model's tests and the vector check, the project's own check scripts 
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | Restricted libraries, cell-list check and its summary, SLVT share, floorplan check, clock report, scan chain tracer and shift simulation, views check, hand-off folder, pin list, layout picture |
-| `eco/` | Release 1.2's RTL and bench patches, its design file, the netlist difference and the ECO's stages |
+| `eco/` | Release 1.2's functional ECO, which runs at commit `4fa4a3f` and not in this build |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Plan, interface, design review and integration notes |
 | `runs/` | Run table, run records and sign-off figures |
