@@ -243,7 +243,11 @@ Clocks, resets and crossings
      - 10 ns
      - ``bira_apb_regs`` and the ``pclk`` halves of the handshakes
 
-The two clocks are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and the counters back, through four-phase request and acknowledge handshakes with two-stage synchronizers on both control lines. The data is held stable while the request is up, and is taken only after the synchronized request, so it needs no synchronizer of its own. Every crossing is timed with ``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path -hold``.
+The two clocks are asynchronous. Configuration crosses from ``pclk`` to ``clk``, and the counters back, through four-phase request and acknowledge handshakes with two-stage synchronizers on both control lines. The data is held stable while the request is up, and is taken only after the synchronized request, so it needs no synchronizer of its own.
+
+Either side can be reset while a transfer is up, and a request launched before the receiver's reset ended must not count as an answer to what the receiver asks after it. So the receiving side's request synchronizer (the core's for the configuration, the register block's for the counters) is not reset, and at the first edge after its reset the receiver looks at the request. One that is up is acknowledged without being taken, and the receiver asks (``config_need``, ``status_ask``) and takes transfers only once it has fallen. A request launched during the reset has been up for longer than the synchronizer's two edges by then, because every reset lasts 40 ns. The core's configuration becomes valid only on a transfer launched after its reset ended, and CORE_RESET clears only on counters launched after the register block's reset ended. With a counters request up at the release, CORE_RESET clears at the tenth ``pclk`` edge at the latest, against the seventh otherwise. STATUS.LOADED reads 0 while the core asks. The capture side drops ``fail_ready`` for one cycle whenever the core takes a configuration, so that no first record meets fields that came with CONFIGURED clear.
+
+Every crossing is timed with ``set_max_delay -ignore_clock_latency`` of 1.0 ns and ``set_false_path -hold``.
 
 Each reset is synchronized at assertion and at release by three plain flops. The logic is reset from the last stage, and the port handshake flops from the middle stage as well, so they drop one edge before the logic enters reset and no transfer completes at an edge at which the logic is held. A reset must last 40 ns, four ``pclk`` periods. That covers three ``pclk`` edges of synchronizer and the request line of a handshake that must be seen low by the other side before a new transfer starts. No ASAP7 scan flop has an asynchronous reset, so every register resets synchronously. Clock gates get the synchronized reset ORed into their enables, so gated flops see edges while in reset.
 
@@ -335,7 +339,7 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7, with every layer's global-routing capacity reduced by a quarter. After global routing, timing is repaired again on the global routes' parasitics, and the changed nets are rerouted incrementally. After detailed routing every free site is filled, and the design is extracted once the database is saved, because extraction drops the router's patches from the session. An ECO stage then times the extracted design at both corners and mends hold misses by swapping cells on a failing path to the slower RVT flavour of the same footprint, which moves no wire. Where a path has no such cell, as a port input through its RVT input buffer, the capturing register takes its RVT flavour, and keeps it only where its hold rises. A round with new buffers and rerouting is not part of it yet.
 
-Release 1.2 is made by a functional ECO on release 1.1's final database rather than a new layout. The changed RTL is synthesized with the flow's own settings, and ``eco/netlist_diff.py`` finds the registers whose next state differs, by structure first and then by an equivalence proof wherever synthesis mapped unchanged logic differently. The patch rebuilds those registers' input cones from the new netlist, reusing every existing net of the same structure, and removes the old cells that nothing reads any more. New cells start at the centre of what they connect to and are legalized with every other cell locked, in room made by taking out the fill within two rows and 2 um of each, and only nets whose pins changed lose their wires before incremental global and detailed routing. The detailed router runs with the clock tree's non-default rule lifted from the tree's nets and put back before the database is saved: a new routing session reads that rule onto the vias that the first route laid at the tree's pins to the default rule, and flags each one near a rail (runs/eco-2.rst). The timing round then reads the extraction at SS, TT and FF before the constraints, so that the port budgets count from the same register as in sign-off, swaps flavours for setup and hold, and checks a register's swap on its D, SI and SE pins at every corner. Hold buffers, whose routing is another pass of the detailed router over the whole die, go in only where a hold miss is left.
+Release 1.2 was made by a functional ECO on release 1.1's final database rather than a new layout, with the scripts in ``eco/``, which run at commit 4fa4a3f. Release 1.3 is a new layout of the current RTL by the flow above, so the ECO is not part of its build. In the ECO the changed RTL is synthesized with the flow's own settings, and ``eco/netlist_diff.py`` finds the registers whose next state differs, by structure first and then by an equivalence proof wherever synthesis mapped unchanged logic differently. The patch rebuilds those registers' input cones from the new netlist, reusing every existing net of the same structure, and removes the old cells that nothing reads any more. New cells start at the centre of what they connect to and are legalized with every other cell locked, in room made by taking out the fill within two rows and 2 um of each, and only nets whose pins changed lose their wires before incremental global and detailed routing. The detailed router runs with the clock tree's non-default rule lifted from the tree's nets and put back before the database is saved: a new routing session reads that rule onto the vias that the first route laid at the tree's pins to the default rule, and flags each one near a rail (runs/eco-2.rst). The timing round then reads the extraction at SS, TT and FF before the constraints, so that the port budgets count from the same register as in sign-off, swaps flavours for setup and hold, and checks a register's swap on its D, SI and SE pins at every corner. Hold buffers, whose routing is another pass of the detailed router over the whole die, go in only where a hold miss is left.
 
 Power
 ~~~~~
