@@ -156,9 +156,9 @@ $(FLOW_DIR)/6_fill.odb: $(FLOW_DIR)/fill.inputs
 
 # ECO on the routed database for the last violations, then the final views
 $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/6_fill.odb FORCE
-	$(call record_inputs,$(FLOW_DIR)/6_fill.odb $(FLOW_DIR)/6_fill.spef flow/eco.tcl $(CLOCKED_TCL) $(FLOW_SDC),)
+	$(call record_inputs,$(FLOW_DIR)/6_fill.odb $(FLOW_DIR)/6_fill.spef flow/eco.tcl $(CLOCKED_TCL) $(FLOW_SDC),threads $(ROUTE_CORES))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/eco.inputs
-	$(call run_stage,eco,flow/eco.tcl,$@)
+	$(call run_stage,eco,flow/eco.tcl,$@,$(ROUTE_CORES))
 	$(PYTHON) scripts/slvt_share.py $@ | tee $(REPORTS)/final_slvt.txt
 
 # GDS streamed by KLayout from the final DEF, with the platform's layer map, the

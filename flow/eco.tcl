@@ -1,22 +1,31 @@
 # ECO on the routed and filled database: hold mended first by threshold swaps, then
 # by buffers with only their own nets rerouted, then the final database, DEF and
-# netlist. Extraction follows the save, since it drops the router's patches.
+# netlist. Extraction follows the save, since it drops the router's patches. The
+# stage runs on the detailed router's thread count, since its route walks the die.
 
 source flow/clocked.tcl
-load_clocked_stage 6_fill.odb
 
+# The port budgets count from the register nearest the mean clock arrival, which
+# is picked when the SDC is read. Read before the extraction, the SDC sees a tree
+# without wires, and every port path's hold read 6.3 ps below sign-off's on
+# route-8 (timer-1 record), so the SDC follows the SPEF.
+read_libraries
+read_db $flow_dir/6_fill.odb
+set_parasitic_estimates
+set_clock_estimates
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/6_fill.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
 
-# Hold targets (ps): the swaps aim at +3 ps. This stage reads the extracted database
-# as sign-off does within 0.4 ps (route-5), and it is where the endpoints that the
-# repairs' 10 ps margin did not cover (1% of those near failing) are mended. The buffer round
-# has not yet routed clean on this design (route-3 record, section ECO), so buffers go
-# in only below -20 ps by default. BIRA_ECO_BUFFER_PS=-4 runs the buffer round at the
-# gap; both can be raised to exercise the stage.
+# Hold targets (ps): the swaps aim at +3 ps, and buffers go in wherever the swaps
+# leave hold below +3 ps. This stage is where the endpoints that the repairs' 10 ps
+# margin did not cover are mended, port inputs above all, whose hold falls most
+# from global-route estimates to extraction (route-9: +8.8 ps at FF after global
+# routing, -16.7 ps here). BIRA_ECO_HOLD_PS and BIRA_ECO_BUFFER_PS set other targets.
 set hold_target [expr {[info exists ::env(BIRA_ECO_HOLD_PS)] ? $::env(BIRA_ECO_HOLD_PS) : 3.0}]
-set buffer_target [expr {[info exists ::env(BIRA_ECO_BUFFER_PS)] ? $::env(BIRA_ECO_BUFFER_PS) : -20.0}]
+set buffer_target [expr {[info exists ::env(BIRA_ECO_BUFFER_PS)] ? $::env(BIRA_ECO_BUFFER_PS) : 3.0}]
 
 # Threshold swaps: a cell on a failing hold path becomes the slower flavour of the
 # same footprint (SLVT or LVT to RVT), where its own setup slack allows it. Pins and
@@ -247,12 +256,27 @@ if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
   puts "eco: $added buffers added, $rerouted nets to route"
   global_route -end_incremental
 
+  # The tree's nets carry the tree builder's non-default rule (double spacing), and
+  # the first route laid their vias at the pins to the default rule (TAPER). A new
+  # routing session applies the rule to those vias too and flags each one beside a
+  # rail (862 markers on release 1.1's unchanged database, eco-2 record), so the
+  # rule is lifted for the route and put back before the database is saved.
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_nets $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "eco: non-default rule lifted from [expr {[llength $ndr_nets] / 2}] nets for routing"
+
   # The router can find no access point on a pin beside a new buffer (DRT-1231),
   # on a net that was not touched. That net loses its wires too, and the route runs
   # again.
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]} break
-    if {$attempt == 2 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
       error $message
     }
     set pin [get_pins $pin_name]
@@ -260,6 +284,8 @@ if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
     puts "eco: no access to $pin_name, so [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  foreach {net rule} $ndr_nets { $net setNonDefaultRule $rule }
+  puts "eco: non-default rule restored on [expr {[llength $ndr_nets] / 2}] nets"
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
   global_connect
