@@ -337,7 +337,7 @@ The scan chains are stitched by location before the tree exists. Once the tree i
 Routing
 ~~~~~~~
 
-Signals route on M2 to M7 and clocks on M4 to M7, with every layer's global-routing capacity reduced by a quarter. After global routing, timing is repaired again on the global routes' parasitics, and the changed nets are rerouted incrementally. After detailed routing every free site is filled, and the design is extracted once the database is saved, because extraction drops the router's patches from the session. An ECO stage then times the extracted design at both corners and mends hold misses by swapping cells on a failing path to the slower RVT flavour of the same footprint, which moves no wire. Where a path has no such cell, as a port input through its RVT input buffer, the capturing register takes its RVT flavour, and keeps it only where its hold rises. A round with new buffers and rerouting is not part of it yet.
+Signals route on M2 to M7 and clocks on M4 to M7, with every layer's global-routing capacity reduced by a quarter. After global routing, timing is repaired again on the global routes' parasitics, and the changed nets are rerouted incrementally. After detailed routing every free site is filled, and the design is extracted once the database is saved, because extraction drops the router's patches from the session. An ECO stage then times the extracted design at both corners and mends hold misses by swapping cells on a failing path to the slower RVT flavour of the same footprint, which moves no wire. Where a path has no such cell, as a port input through its RVT input buffer, the capturing register takes its RVT flavour, and keeps it only where its hold rises. Wherever hold is still below +3 ps, hold buffers go in with every other cell locked, and only their nets are routed again, with the clock tree's non-default rule lifted for that route (see the next paragraph). The stage reads the SDC after the extraction, so that the port budgets count from the same register as in sign-off.
 
 Release 1.2 was made by a functional ECO on release 1.1's final database rather than a new layout, with the scripts in ``eco/``, which run at commit 4fa4a3f. Release 1.3 is a new layout of the current RTL by the flow above, so the ECO is not part of its build. In the ECO the changed RTL is synthesized with the flow's own settings, and ``eco/netlist_diff.py`` finds the registers whose next state differs, by structure first and then by an equivalence proof wherever synthesis mapped unchanged logic differently. The patch rebuilds those registers' input cones from the new netlist, reusing every existing net of the same structure, and removes the old cells that nothing reads any more. New cells start at the centre of what they connect to and are legalized with every other cell locked, in room made by taking out the fill within two rows and 2 um of each, and only nets whose pins changed lose their wires before incremental global and detailed routing. The detailed router runs with the clock tree's non-default rule lifted from the tree's nets and put back before the database is saved: a new routing session reads that rule onto the vias that the first route laid at the tree's pins to the default rule, and flags each one near a rail (runs/eco-2.rst). The timing round then reads the extraction at SS, TT and FF before the constraints, so that the port budgets count from the same register as in sign-off, swaps flavours for setup and hold, and checks a register's swap on its D, SI and SE pins at every corner. Hold buffers, whose routing is another pass of the detailed router over the whole die, go in only where a hold miss is left.
 

@@ -70,7 +70,7 @@ reason = "the APB address is word aligned and the widest register field (LIMIT) 
 # Crossings between clk and pclk, and the reset pins (plan, Clocks, resets and crossings)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.config_ack", "u_link.config_need", "u_link.status_req", "u_regs.config_req", "u_regs.counters_valid_q", "u_regs.status_ack"]
+from = ["u_link.config_ack", "u_link.config_need", "u_link.status_req", "u_regs.config_req", "u_regs.status_ask", "u_regs.status_ack"]
 reason = "request and acknowledge lines of the configuration and status handshakes, each through a two-stage synchronizer"
 
 [[crossing]]
