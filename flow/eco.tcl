@@ -211,7 +211,27 @@ slacks "after swaps"
 # their wires. Incremental global routing gives those nets guides, and the detailed
 # router routes them among the wires that stay.
 set block [ord::get_db_block]
-if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
+
+# Signal nets of more than 100 loads are split too. On route-9, sign-off's timer
+# read 345 ps of slew at FF (limit 320) at the far loads of a BUFx10 that drives
+# 117 reset gates of the merge counters over about 100 um of wire, 115 ps of it in
+# the wire. A second buffer of the same master, driven from the same net, takes the
+# loads on the far side of their median, so no path gets a stage longer.
+set split_limit 100
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= $split_limit} continue
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [[$iterm getInst] getMaster] }
+  }
+  if {[llength $drivers] == 1 && [regexp {^BUF} [[lindex $drivers 0] getName]]} {
+    lappend wide_nets $net
+  }
+}
+puts "eco: [llength $wide_nets] buffered nets of more than $split_limit loads"
+
+if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12 || [llength $wide_nets]} {
   remove_fillers
   set connections {}
   foreach net [$block getNets] {
@@ -229,6 +249,42 @@ if {[sta::worst_slack_cmd min] < $buffer_target * 1e-12} {
 
   global_route -start_incremental
   set cells_before [llength [$block getInsts]]
+
+  set count 0
+  foreach net $wide_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set half [expr {[llength $loads] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set far [expr {abs([lindex $loads 0 0] - $driver_x) > abs([lindex $loads end 0] - $driver_x) ? [lrange $loads 0 [expr {$half - 1}]] : [lrange $loads $half end]}]
+    incr count
+    set clone [odb::dbInst_create $block [$driver getMaster] slew_split_$count]
+    set clone_net [odb::dbNet_create $block slew_split_net_$count]
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    puts "eco: [$net getName] ([llength $loads] loads) split, [llength $far] loads to slew_split_$count"
+  }
+  sta::delays_invalid
+
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 1 -skip_pin_swap -skip_gate_cloning
   set added [expr {[llength [$block getInsts]] - $cells_before}]
 
