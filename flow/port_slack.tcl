@@ -130,7 +130,7 @@ foreach inst [get_cells -quiet *] {
     }
   }
 }
-if {[llength $macro_pins] != 984} { error "expected 984 macro inputs, found [llength $macro_pins]" }
+if {[llength $macro_pins] != 976} { error "expected 976 macro inputs besides the clocks, found [llength $macro_pins]" }
 set line [format "%-10s %-4s %5d" macro_in in [llength $macro_pins]]
 foreach delay {max min} {
   set worst ""
