@@ -306,5 +306,8 @@ Change history
      - 1.0, 1.1
      - First design. Bits 25:24 of a repair word and bits 18:16 of a status word are 0, and PARAMS[15:8] reads 0
    * - 1
-     - 1.2, 1.3
+     - 1.2
      - Parity bit in every fuse word (bit 24 of a repair word, bit 16 of a status word, also in LAST), and the REVISION field in PARAMS[15:8]. Nothing else seen at the ports or registers changes
+   * - 1
+     - 1.3
+     - After a reset of one domain, the core uses only a configuration sent after its own reset, and the *core* registers only counters sent after the register block's, so CORE_RESET clears by the tenth ``pclk`` edge after ``presetn`` (Registers). ``fail_ready`` may drop for a cycle outside a pair when a configuration arrives. Fuse words, registers and PARAMS are those of release 1.2

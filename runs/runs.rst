@@ -259,6 +259,15 @@ One row for each run that decided something. Times are at the slow corner (SS, 0
      - 
      - 0 router markers (passes 29, 1, 1, 0)
      - 
+   * - route-9
+     - 50c7398 (release 1.3: release 1.2's RTL with the reset crossings mended)
+     - GDS, a new layout on a fresh clone with release 1.1's flow; SRAM check derate in the constraints; ECO stage with hold buffers (67) and three nets split, its route of 142 nets to 0 markers in six passes; detailed route 102 min on 12 threads (runs/route-9.rst)
+     - +12.9 (sign-off; +13.5 at global route)
+     - 0
+     - +2.2 / +1.9 (sign-off; -16.7 at FF before the ECO stage)
+     - 0 (GRT)
+     - 0 router markers
+     - 19,593 (62,809 cells placed)
 
 Function runs
 -------------
@@ -386,8 +395,29 @@ Whole ``signoff run signoff/bira.toml`` runs. Slack is sign-off's own, from its 
      - 1.11% VDD, 1.24% VSS
      - 0
      - PASS: 30 passed, frozen applied, record 20 of 20 (runs/release-1.2.rst)
+   * - signoff-9pre
+     - route-9 before the ECO stage's buffer round, ``--only`` eight checks on a copy of its files
+     - 
+     - 
+     - 
+     - 
+     - FAIL: 6 passed; crossings: ``u_regs.status_ask`` unlisted; electrical: slew 345 ps at FF (limit 320) on one 117-load net (runs/route-9.rst)
+   * - signoff-9
+     - route-9 (flow of commit 50c7398)
+     - +12.9
+     - +1.9
+     - 1.12% VDD, 1.31% VSS
+     - 0
+     - PASS: 27 passed; lock not applicable in the clone; recorded in runs/signoff.csv
+   * - release-1.3
+     - route-9, ``signoff run --release`` on commit bbc40fb
+     - +12.9
+     - +1.9
+     - 1.12% VDD, 1.31% VSS
+     - 0
+     - PASS: 29 passed, lock compared, record 20 of 20 (runs/release-1.3.rst)
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2eb96c6, the RTL of every run from place-2 on. The outline that 56% utilization and sides of 1.5:1 give is a die of 150.336 x 224.640 um (33,771 um²), with a core of 146.016 x 220.320 um. A later RTL change needs a reason from a report, a review or a failing test. Release 1.2's change (fuse-word parity and the revision field) is made as an ECO: the frozen RTL stays, and ``eco/rtl.patch`` is applied to a copy.
+The RTL was frozen at commit 2eb96c6, the RTL of every run from place-2 to base-1 (the ECO runs patched a copy of it). The outline that 56% utilization and sides of 1.5:1 give is a die of 150.336 x 224.640 um (33,771 um²), with a core of 146.016 x 220.320 um. A later RTL change needs a reason from a report, a review or a failing test. Release 1.2's change (fuse-word parity and the revision field) was made as an ECO, with ``eco/rtl.patch`` applied to a copy. Release 1.3's mends of the reset crossings, whose reason is the failing bench runs of runs/crossings-1.rst, needed a new layout: ``rtl/`` now holds release 1.2's RTL with them (route-9).

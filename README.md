@@ -1,53 +1,65 @@
 # Rangiroa-BIRA
 
-Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. The MBIST collector streams the faulty rows of one subarray pair at a time into it, and it sends the fuse programmer the cheapest repair with the pair's spare rows and columns. It is one flat block, `bira`, on ASAP7 with the yield-approved restricted cell list, at 1.0 GHz at SS (0.63 V, 100 C), with eight fakeram macros and 53,173 logic cells.
+Rangiroa-BIRA is the built-in redundancy analyzer of a stacked-DRAM base die. The MBIST collector streams the faulty rows of one subarray pair at a time into it, and it sends the fuse programmer the cheapest repair with the pair's spare rows and columns. It is one flat block, `bira`, on ASAP7 with the yield-approved restricted cell list, at 1.0 GHz at SS (0.63 V, 100 C), with eight fakeram macros and 57,576 synthesized cells.
 
-Release 1.2 (design revision 1) adds an odd parity bit to every fuse word and the design revision to PARAMS[15:8] (*Rangiroa-BIRA interface*, Change history). It is made as a functional ECO on release 1.1's final database, not by a new layout: eco-2 rebuilt release 1.1 from its commit (base-1), put the difference of the changed RTL's synthesis into its final database as 92 new cells with 19 old ones removed and no start cell moved, routed the changed nets to 0 router markers in 22.5 minutes on 12 threads, and ran the timing round at SS, TT and FF (runs/eco-2.rst). `make signoff SIGNOFF_ARGS=--record` on it, signoff-eco2, ended SIGNOFF PASS with 29 checks passed and `frozen` applied: ports, pins, pin order, outline, placement and clock tree unchanged but for the 19 removed cells, which are listed with their reason. runs/signoff.csv is recorded from it at commit `a5a2959`. `signoff run signoff/bira.toml --release` on that commit ended SIGNOFF PASS with 30 checks passed, `frozen` applied and its record check 20 of 20 (runs/release-1.2.rst). Release 1.2 is the signed-off design.
+Release 1.3 mends three faults of the two handshakes between `pclk` and `clk` after a reset of one domain (a configuration written during `rst_n` not used by the first pair, a first record analyzed with SR = SC = 0 just after `presetn`, and CORE_RESET clearing on an older pair's counters), and gives the SRAM macros' setup and hold checks the 10% derate that the plan states. The specification closes nine places that a reader had to guess (*Rangiroa-BIRA interface*, no change of words or registers, still design revision 1). It is a new layout, route-9: `make signoff` on a fresh clone builds it from `rtl/`, which now holds release 1.2's RTL with the mends, through the flow of release 1.1, whose ECO stage now puts in hold buffers and splits nets of more than 100 loads (runs/crossings-1.rst, runs/route-9.rst). `make signoff SIGNOFF_ARGS=--record` on it, signoff-9, ended SIGNOFF PASS with 27 checks passed (runs/signoff.csv is recorded from it), and `signoff run signoff/bira.toml --release` on commit `bbc40fb` ended SIGNOFF PASS with 29 checks passed, `lock` compared and its record check 20 of 20 (runs/release-1.3.rst). Release 1.3 is the signed-off design.
 
-Release 1.1 (route-8, commit `640f67a`) remains buildable and signed off as it was: SIGNOFF PASS with 28 checks in signoff-8 and its release run with 29 (runs/release-1.1.rst). Against release 1.0 it has a clock tree designed from the clock gates, a third shorter, with its leaves bounded in span, the SRAM clocks joined where their input paths allow, a scan enable built as a timed tree, 17% fewer hold buffers, and the same outline, pins, macros and RTL. Two earlier candidates were not released: route-6 (SIGNOFF PASS in signoff-6, its release run never finished and its build is gone) and route-7 (signoff-7a failed the clock-pin slew on one leaf).
+Release 1.2 (eco-2, commit `a5a2959`) added the fuse-word parity and the revision field by a functional ECO on release 1.1's final database, and was signed off (SIGNOFF PASS in signoff-eco2 and in its release run, runs/release-1.2.rst). Its ECO scripts stay in `eco/` and run at commit `4fa4a3f`, whose `make signoff` rebuilds release 1.1 from its commit and the ECO on it. Release 1.2 has the three reset faults above. Release 1.1 (route-8, commit `640f67a`) remains buildable and signed off as it was (runs/release-1.1.rst): against release 1.0 it has a clock tree designed from the clock gates, a third shorter, a scan enable built as a timed tree and 17% fewer hold buffers. Two earlier candidates were not released: route-6 (SIGNOFF PASS in signoff-6, its release run never finished and its build is gone) and route-7 (signoff-7a failed the clock-pin slew on one leaf).
 
 | Release | Commit | Database | Verdict | Setup SS | Hold FF | IR drop | Power | `clk` insertion SS |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | `c9d9862` (flow of `093c682`) | route-5 | SIGNOFF PASS, release | +13.3 ps | +1.0 ps | 1.21% | 56.4 mW | 468 ps |
 | 1.1 | `640f67a` (flow of `3e86f3e`) | route-8 | SIGNOFF PASS (signoff-8), release | +28.5 ps | +1.4 ps | 1.24% | 55.4 mW | 312 ps |
 | 1.2 | `a5a2959` (ECO scripts of `5524cce`, sign-off configuration of `969139a`) | eco-2 on base-1 | SIGNOFF PASS (signoff-eco2, `frozen` applied), release | +14.5 ps | +1.8 ps | 1.24% | 55.4 mW | 312 ps |
+| 1.3 | `bbc40fb` (flow of `50c7398`) | route-9 | SIGNOFF PASS (signoff-9), release | +12.9 ps | +1.9 ps | 1.31% | 55.5 mW | 305 ps |
 | candidate | `0e947bc` (flow of `2f34f89`) | route-6 | SIGNOFF PASS (signoff-6); release run not finished, build gone | +15.4 ps | +3.2 ps | 1.34% | 55.3 mW | 309 ps |
 | candidate | `ee030eb` | route-7 | SIGNOFF FAIL (signoff-7a): clock-pin slew 81.4 ps at TT on one leaf | +17.9 ps | +3.1 ps | 1.24% | 55.4 mW | 310 ps |
 
-Each release rebuilds from its own commit. Releases 1.0 and 1.1: `git checkout c9d9862` (1.0) or `git checkout 640f67a` (1.1) in a fresh clone, then `make signoff` in an empty build folder (about 2 h 30 min on 15 cores, detailed routing 84 min of it for 1.0 and 112 min for 1.1). Release 1.2: `make signoff` on its commit, which builds release 1.1 inside the build folder (`make base` exports commit `640f67a` with `git archive` and runs that commit's own Makefile, GDS and sign-off), then the reference synthesis, the patch, the ECO's route, fill and timing stages and release 1.2's sign-off. base-1, one such build of release 1.1, gave the same final database as route-8 byte for byte and 100 of signoff-8's 101 sign-off figures, the other a run time (runs/base-1.rst). eco-2 ran the ECO's stages and sign-off in base-1's build folder; the whole sequence has not yet run in one go on a fresh clone (release 1.1's build about 2 h 50 min and its sign-off 50 min, then the ECO's stages about 35 min and release 1.2's sign-off about 25 min on 15 cores).
+Each release rebuilds from its own commit, with `make signoff` in a fresh clone and an empty build folder: `c9d9862` (1.0), `640f67a` (1.1), `4fa4a3f` (1.2, which builds release 1.1 inside the build folder and the ECO on it, about 4 h 40 min) and `bbc40fb` (1.3). Release 1.3's build took 2 h 16 min to the first GDS on 15 cores (detailed routing 102 min on 12 threads), and its ECO stage 26 min more; its sign-off with the project's own checks took about 30 min (runs/route-9.rst).
 
 ![Final database](runs/bira_plan.png)
 
-The final database of release 1.2 (eco-2, 150.3 x 224.6 um), drawn by `make picture`: the eight SRAMs with their pin edges, cell density in 4.3 um tiles, the placement regions of the floorplan and the pins by group. It is release 1.1's layout with 92 cells added among its fill. Side A's macros hang from the north edge and side B's from the south edge, the capture, merge and adjacency logic fills the band between them by the fail pins, and the fail matrix and the search lanes take the macro-free east part. The capture band still packs to over 80% in places.
+The final database of release 1.3 (route-9, 150.3 x 224.6 um), drawn by `make picture`: the eight SRAMs with their pin edges, cell density in 4.3 um tiles, the placement regions of the floorplan and the pins by group. Outline, macros and pins are those of every release since 1.0. Side A's macros hang from the north edge and side B's from the south edge, the capture, merge and adjacency logic fills the band between them by the fail pins, and the fail matrix and the search lanes take the macro-free east part. The capture band still packs to over 80% in places.
 
 ## Targets
 
-These are the figures of release 1.2. Figures come from the runs named, listed in [runs/runs.rst](runs/runs.rst). The RTL is that of commit `2eb96c6` (the RTL freeze) with `eco/rtl.patch` applied. The sign-off figures come from signoff-eco2, `make signoff SIGNOFF_ARGS=--record` (the project's own checks and `signoff run signoff/bira.toml --record`) on eco-2 at commit `969139a`. Its verdict was SIGNOFF PASS, 29 checks passed, with the pending list empty.
+These are the figures of release 1.3. Figures come from the runs named, listed in [runs/runs.rst](runs/runs.rst). The sign-off figures come from signoff-9, `make signoff SIGNOFF_ARGS=--record` (the project's own checks and `signoff run signoff/bira.toml --record`) on route-9 at commit `50c7398`. Its verdict was SIGNOFF PASS, 27 checks passed, with the pending list empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, `func`, extracted | not negative at 1.0 ns | +14.5 ps (TT +137.9 ps, FF +199.7 ps) | signoff-eco2 |
-| Hold at SS, TT and FF, `func` and `shift` | not negative | +5.6 ps SS, +6.6 ps TT, +1.8 ps FF | signoff-eco2 |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 273.9 ps of 320 at SS | signoff-eco2 |
-| Clock-pin slew at TT | 60 ps | 37.1 ps | signoff-eco2 |
-| Port registers' arrival | within 50 ps of the mean in `func`, 500 ps in `shift` | 32.5 ps in `func`, 34.8 ps in `shift`, at SS | signoff-eco2 |
-| Static IR drop | 2.5% a rail, fed at the 55 um bump grid | 1.11% VDD, 1.24% VSS | signoff-eco2 |
-| Power on the workload | | 55.4 mW at TT (43.8 mW in the macros, an estimate, 4.9 mW in the clock, 1.2 mW leakage) | signoff-eco2 |
-| Routing | signals M2 to M7, M8 and M9 for power, no marker | 0 router markers, 531,869 um of wire; the ECO's detailed routing 18.5 min on 12 threads | signoff-eco2, eco-2 |
-| DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 74 of 368 windows; 68,259 markers in 16 stock rule classes not judged) | signoff-eco2 |
-| Equivalence, gate simulation | final netlist equal to the synthesized one, every bench run passes on it | both pass (24 of 24 gate-level runs) | signoff-eco2 |
-| Final netlist against the RTL | every register and output shown equal | 11,721 of 11,721 registers, 68 of 68 outputs, 984 of 984 macro inputs | signoff-eco2 |
-| What the ECO changed (`frozen`) | ports, pins, pin order, outline, placement, clock tree kept | all kept; 92 cells added, 19 removed (listed), 0 moved, 0 resized, 520 nets rerouted | signoff-eco2 |
-| SLVT share | at most 35% | 8.1% final | signoff-eco2 (own check) |
-| Utilization | 56% at the floorplan | 55.8% at the floorplan, 60.6% final | synth-2, signoff-eco2 |
-| Outline | 1.5:1, at most 33,772 um² | 150.336 x 224.640 um (1.49:1), 33,771 um² | signoff-eco2 |
-| Cells | at most 1.5 x 96,000 | 53,173 logic cells, 57,687 synthesized, 61,438 placed | signoff-eco2 |
-| Fail beats per cycle | 1.0 | 1.0 | signoff-eco2 |
-| Lane fill (candidates per cycle / LANES) | at least 0.95 | 7.9358 / 8 = 0.992 | signoff-eco2 |
-| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.6% lines, 99.0% branches | signoff-eco2 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff-eco2 |
-| Scan shift through every chain | every flop loaded and unloaded | 16 of 16 chains, 11,832 bits compared, 0 mismatches | signoff-eco2 (own check) |
-| Scan enable | every enable from `scan_en`, at most 12 cells deep | 11,694 scan flops and 145 clock gates, 6 buffers deep; `shift` setup +5.32 ns and hold +75.2 ps at FF from `scan_en` | signoff-eco2 (own check and sign-off) |
+| Setup at SS, `func`, extracted | not negative at 1.0 ns | +12.9 ps, at an SRAM address input with the 10% check derate (TT +137.9 ps, FF +193.4 ps) | signoff-9 |
+| Hold at SS, TT and FF, `func` and `shift` | not negative | +2.2 ps SS, +6.0 ps TT, +1.9 ps FF | signoff-9 |
+| SRAM macro inputs (976 data and control pins) | setup and hold with the 10% check derate | worst setup +12.9 ps at SS, worst hold +6.2 ps at FF, in both modes | route-9 (`make port-slack`) |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over; worst slew 297.0 ps of 320 at SS | signoff-9 |
+| Clock-pin slew at TT | 60 ps | 45.4 ps | signoff-9 |
+| Port registers' arrival | within 50 ps of the mean in `func`, 500 ps in `shift` | 45.7 ps in `func` at SS (`clk`), 3.5 ps (`pclk`) | signoff-9 |
+| Static IR drop | 2.5% a rail, fed at the 55 um bump grid | 1.12% VDD, 1.31% VSS | signoff-9 |
+| Power on the workload | | 55.5 mW at TT (the SRAMs' share is an estimate from the specification's figures) | signoff-9 |
+| Routing | signals M2 to M7, M8 and M9 for power, no marker | 0 router markers, 533,300 um of wire; detailed routing 102 min on 12 threads, the ECO stage's route of 142 nets in six passes | signoff-9, route-9 |
+| DRC, LVS | no class of error beyond a stock block's | both pass (DRC on 74 of 368 windows; 68,405 markers in 15 stock rule classes not judged) | signoff-9 |
+| Equivalence, gate simulation | final netlist equal to the synthesized one, every bench run passes on it | both pass (24 of 24 gate-level runs) | signoff-9 |
+| Final netlist against the RTL | every register and output shown equal | 11,724 of 11,724 registers, 68 of 68 outputs, 984 of 984 macro inputs | signoff-9 |
+| SLVT share | at most 35% | 11.1% final | signoff-9 (own check) |
+| Utilization | 56% at the floorplan | 60.9% final | route-9 |
+| Outline | 1.5:1, at most 33,772 um² | 150.336 x 224.640 um (1.49:1), 33,771 um² | signoff-9 |
+| Cells | at most 1.5 x 96,000 | 57,576 synthesized, 62,809 placed | signoff-9 |
+| Fail beats per cycle | 1.0 | 1.0 | signoff-9 |
+| Lane fill (candidates per cycle / LANES) | at least 0.95 | 7.9358 / 8 = 0.992 | signoff-9 |
+| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.6% lines, 99.0% branches | signoff-9 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (survivors 4 and 91, as before) | signoff-9 |
+| Scan shift through every chain | every flop loaded and unloaded | 16 of 16 chains, 11,833 bits compared, 0 mismatches | signoff-9 (own check) |
+| Scan enable | every enable from `scan_en`, at most 12 cells deep | 11,697 scan flops and 145 clock gates, 6 buffers deep | signoff-9 (own check) |
+
+Release 1.3's aims, against release 1.2 (runs/crossings-1.rst, runs/route-9.rst, signoff-9):
+
+| Figure | 1.2 (signoff-eco2) | 1.3 aim | 1.3 (route-9, signoff-9) | |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS, 29 passed | SIGNOFF PASS with the same limits, every own check passes | SIGNOFF PASS, 27 passed (`frozen` and `record` not applicable in a new layout's recording run); every own check passes | met |
+| Reset crossings | three faults seen at the ports | each fault caught by a bench test that fails on release 1.2's RTL and passes on the mended RTL | `reset_core` and `reset_apb` fail on release 1.2's RTL and pass on release 1.3's; gate simulation passes them on the final netlist | met |
+| SRAM check derate | setup and hold times of the typical view (50 ps) | 10% on the checks, timed in both modes at every corner, worst macro-input slack reported | 55 ps checks; worst macro-input setup +12.9 ps (SS), hold +6.2 ps (FF) | met |
+| Setup SS / hold SS, TT, FF | +14.5 / +5.6, +6.6, +1.8 ps | not negative | +12.9 / +2.2, +6.0, +1.9 ps | met |
+| IR drop, power, utilization | 1.11/1.24%, 55.4 mW, 60.6% | within limits | 1.12/1.31%, 55.5 mW, 60.9% | met |
+| Cell list | 17 stages | every stage | all listed at 12 stages (runs/cells-1.3.rst) | met |
 
 Release 1.2's aims, against release 1.1 (runs/eco-2.rst, signoff-eco2):
 
@@ -83,11 +95,21 @@ Against release 1.0, signoff-8 is better in setup at SS (+28.5 against +13.3 ps)
 
 ## What is closed and what is open
 
-Closed: the specification, reference model and full-size RTL of every unit, the self-checking testbench (in the lock for releases 1.0 and 1.1) with the search counters held to a cycle model, the restricted cell list with a report at every stage (runs/cells.rst for release 1.1, the cell summary of 17 stages for release 1.2), constraints for `func` and `shift`, and the flow from synthesis to GDS, which a fresh clone rebuilt in one run (route-8, with its ECO stage run again after one change), and release 1.2's functional ECO on it. signoff-eco2 passed every check that applies: timing in both modes at SS, TT and FF, electrical limits, clocks, crossings, structure, equivalence with the reference synthesis, the RTL comparison with the patched RTL, gate simulation, placement, macros, grid, routing, static IR drop, power, DRC, LVS, mutants, the goals and `frozen`.
+Closed: the specification, reference model and full-size RTL of every unit, the self-checking testbench with the search counters held to a cycle model, the restricted cell list with a report at every stage (runs/cells-1.3.rst), constraints for `func` and `shift`, and the flow from synthesis to GDS, which built release 1.3 on a fresh clone (route-9). signoff-9 passed every check that applies: timing in both modes at SS, TT and FF, electrical limits, clocks, crossings, structure, equivalence with the synthesized netlist, the RTL comparison, gate simulation, placement, macros, grid, routing, static IR drop, power, DRC, LVS, mutants and the goals.
+
+Release 1.3 closed these items (runs/crossings-1.rst, runs/route-9.rst):
+
+- After `rst_n` alone, the core's configuration becomes valid only on a transfer launched after its reset, so a CONFIG or LIMIT write made during the reset is used by the first pair. A request up at the first edge after the receiver's reset is acknowledged unread, in both handshakes.
+- After `presetn`, no first record is taken in the cycle after the reset values reach the core: `fail_ready` drops for one cycle at every configuration transfer.
+- After `presetn`, STATUS.CORE_RESET clears only on counters launched after the register block's reset, so the *core* registers then hold the latest pair. It now clears by the tenth `pclk` edge after `presetn` rises (the seventh before), which the specification gives.
+- The bench's `reset_core` and `reset_apb` runs sweep CONFIG and LIMIT writes through one and two `rst_n` pulses, a first record around the arrival of the reset values after `presetn`, and status words around the release of `presetn` and during a 19 us one. Both runs fail on release 1.2's RTL and pass on release 1.3's.
+- The SRAM macros' setup and hold checks carry the 10% derate that the plan states (`-cell_check`; `-cell_delay` had left them at the typical view's 50 ps). The worst macro-input slack is +12.9 ps of setup at SS and +6.2 ps of hold at FF, in both modes (`make port-slack`, which now reports the macro inputs).
+- The specification closes nine places where a reader had to guess: must-repair counting of cost-2 lines, latest bounds for the *core* registers and CORE_RESET, the fuse words of a pair, LOADED after a write that changes nothing, lane fill by lane count, the window after `presetn` before the reset values arrive, and APB accesses during `presetn`.
+- The flow's ECO stage puts in hold buffers wherever threshold swaps leave hold below +3 ps and routes them with the clock tree's non-default rule lifted, as release 1.2's ECO did. On route-9 it mended -13.9 ps at FF with 67 buffers and routed 142 nets to 0 markers. It reads the constraints after the extraction, and splits buffered nets of more than 100 loads, since sign-off's timer read 345 ps of slew on one of them.
 
 Release 1.2 closed these items (runs/base-1.rst, runs/timer-1.rst, runs/eco-1.rst, runs/eco-2.rst):
 
-- The specification gives the parity bit, LAST as sent, the revision field and a change history, and carries the fixes of a review of the revised words (design review P1 to P11; four of them have no test, said in that table). The model, its tests and the vectors follow it, and the bench's new checks (parity on every fuse word and on LAST, the revision and LANES in PARAMS) each fail on a patched RTL with the bug that they look for (`make eco-bench-selftest`).
+- The specification gives the parity bit, LAST as sent, the revision field and a change history, and carries the fixes of a review of the revised words (design review P1 to P11; four of them have no test, said in that table). The model, its tests and the vectors follow it, and the bench's new checks (parity on every fuse word and on LAST, the revision and LANES in PARAMS) each fail on a patched RTL with the bug that they look for (`make parity-selftest`).
 - Release 1.1 rebuilds from its commit to the same database and the same sign-off figures (base-1), which closes its note that its build had been made in two steps.
 - The flow's ECO timer read hold 6.3 ps below sign-off on the port paths, because it read the constraints before the extraction, and the port budgets' reference register was picked on a tree without wires (runs/timer-1.rst). Release 1.2's timing round reads them after the extraction and agreed with sign-off within 0.4 ps on eco-2.
 - The register swap of the timing round is checked on D, SI and SE at SS, TT and FF and kept only where the worst of them rises; on eco-2 it took both of its swaps back.
@@ -105,23 +127,23 @@ Release 1.1 closed these items of release 1.0 (runs/cts-11.rst, runs/scan-enable
 
 Open, or met only in part:
 
-- Release 1.2's whole build (release 1.1's rebuild, the ECO and sign-off) has not run in one `make signoff` on a fresh clone: eco-2 ran the ECO's stages and sign-off in the build folder of base-1, which had built release 1.1 from its commit the same way.
-- The timing round's buffer round has been shown only in a trial: eco-2 had no hold miss, so no buffer went in there. In eco-3, a copy of eco-2's database with the round's buffer target raised from 0 to +3 ps, it put in 5 hold buffers and routed their 10 nets to 0 markers in four passes (stage 18.9 min on 12 threads, runs/eco-3.rst); that database was not signed off.
-- Setup at SS fell from +28.5 to +14.5 ps. Two new cells of the write multiplexers load the QN nets of `u_writer.phase_q[0]` and `phase_q[1]`, SDFHx1 outputs, and the path to `u_writer.next_bits_q[6]` arrives 25.9 ps later. The timing round's setup target of +5 ps left it alone; a stronger register or a buffer on the new loads was not tried.
-- The ECO's route leaves 307 nets of the clock tree with the same shapes but some segments marked TAPER that were not before, since the router wrote them back while their non-default rule was lifted. A later route of the tree would read those segments to the default rule.
-- The fill stage crawled when the patch had taken all 414,317 fill cells out (the database's instance table was slow to take them back), so the patch keeps the fill but around the new cells. The cause inside the database was not traced further.
-- Clock skew at SS is 65.1 ps against release 1.1's aim of 50, and the group spread 24.4 ps against 20; at TT and FF the spread is 29.2 and 32.2 ps, the merge counters' gate being the latest group. The balance leaves a unit alone within 12 ps of its target, its BUFx2 pads are 20 to 34 ps each (design review C2), and whether the leaf cuts raised the spread was not measured.
-- Hold buffers: 3,680 against release 1.1's aim of 2,200 (4,440 in 1.0). Five attempts missed it: release 1.0's balanced tree (runs/cts-5.rst), the shorter tree, the hold margin, which measurement kept at 10 ps (runs/cts-11.rst), the SRAM clock join (runs/route-7.rst) and the leaf bound (runs/route-8.rst). Side A's row stores and `u_col_a` have input paths that miss setup before repair, so their clocks cannot move earlier, and the SRAM pins are still not units of the balance (design review C3). Placing hold repair on a gated group's clock was not tried.
-- Hold at FF is +1.8 ps in sign-off, on the capture pipeline's input registers behind the `fail_*` pins (`fail_mask[38]` to `u_capture.b_mask[38]`).
-- Five sign-off figures of release 1.1 moved the wrong way within their limits against release 1.0 (see release 1.1's aims table): static IR drop on both rails, `func` port-register skew and setup at TT and FF.
-- The scan enable tree names its buffers' nets like the buffers, which the fill stage renames (353 nets).
+- `make signoff` ran on a fresh clone in steps, not in one command at the final commit: `make gds` at `805160a`, the ECO stage and GDS again at `d24c49f` (stopped at its route) and `50c7398`, then `make signoff` at `50c7398`. Each step reran only the stages whose inputs had changed, and the commits after `50c7398` change no input of the build.
+- signoff-9 ran in a clone without the lock folder beside it, so its `lock` check did not apply there. The release run, from the checkout with the clone's build folder (`-D flow=`), passed it.
+- The bounds of *Rangiroa-BIRA interface*, Registers, on when CORE_RESET clears (fifth `pclk` edge after `rst_n`, tenth after `presetn`) and when the *core* registers show a pair (fifth edge, or within 1 us) are printed by the bench but held by no test.
+- Release 1.3 reads revision 1 in PARAMS[15:8], as release 1.2 does, so software cannot tell them apart, although their behaviour after a reset differs.
+- The flow's timer, which reads the extraction before the constraints, saw none of the 345 ps slew that sign-off's timer (constraints first) read on a 117-load net. The ECO stage therefore splits nets by their load count, not by a measured slew, and the cause of the difference between the two reading orders was not traced.
+- Hold buffers: 3,941 after the tree, 419 at global routing and 67 in the ECO stage (about 4,430 in all), against release 1.1's aim of 2,200 and its 3,680. The 10% hold derate at the 976 SRAM inputs is one cause. Six attempts in releases 1.0 and 1.1 missed that aim (runs/cts-5.rst, runs/cts-11.rst, runs/route-7.rst, runs/route-8.rst), and placing hold repair on a gated group's clock was not tried.
+- Clock skew at SS is 69.1 ps against release 1.1's aim of 50, and the group spread 29.8 ps against 20 (clock report of route-9). The balance leaves a unit alone within 12 ps of its target, and its BUFx2 pads are 20 to 34 ps each (design review C2).
+- Thin margins: hold at FF +1.9 ps on the capture pipeline's input registers behind the `fail_*` pins (`fail_mask[120]` to `u_capture.b_mask[120]`), `func` port-register skew 45.7 ps of 50 at SS, and setup +12.9 ps at an SRAM address input.
+- The scan enable tree names its buffers' nets like the buffers, which the fill stage renames.
 - `scan_en` is timed against `clk`. A tester that launches it from `pclk` would see the `pclk` chain's enable hold about 5 ps lower at FF, an estimate that was not run.
 - Mutant survivors 4 (argued equivalent) and 91 (visible only after 67 million search cycles, no test) remain (runs/mutants-2.rst).
-- Not checked by release 1.2's bench: LAST of 0 (which has no parity), PARAMS after `presetn` alone and PARAMS[31:16] (runs/eco-1.rst).
+- Not checked by the bench: LAST of 0 (which has no parity), PARAMS after `presetn` alone and PARAMS[31:16] (runs/eco-1.rst).
+- Release 1.2's own open items stay with its commit (`4fa4a3f`): its whole build never ran in one `make signoff` on a fresh clone, and its ECO left 307 clock-tree nets with TAPER flags that a later route would read to the default rule (runs/eco-2.rst).
 
-RTL freeze: the RTL is frozen at commit `2eb96c6`. The die outline that 56% utilization and sides of 1.5:1 give is 150.336 x 224.640 um (33,771 um²), a locked goal. Any later RTL change needs a reason from a report, a review or a failing test. Release 1.2's change is made as an ECO, so `rtl/` and `tb/` stay as frozen and `eco/rtl.patch` and `eco/tb.patch` hold the change.
+RTL freeze: the RTL was frozen at commit `2eb96c6`. The die outline that 56% utilization and sides of 1.5:1 give is 150.336 x 224.640 um (33,771 um²), a locked goal. Any later RTL change needs a reason from a report, a review or a failing test. Release 1.2's change was made as an ECO with `eco/rtl.patch` and `eco/tb.patch`. Release 1.3's changes have failing tests as their reason, so `rtl/` and `tb/` now hold release 1.2's design with them, and the layout is new.
 
-`make views RUN=eco-2` wrote the hand-off folder of release 1.2 in the build folder (not kept in the repository): the routed database, the GDS, the LEF, Liberty models at SS, TT and FF, both netlists, the SPEF, the SDC of both modes as written and as read, the views check and the cell-list report of each of the 17 stages with their summary, 35 files (464 MB) with a manifest naming run eco-2. Its views check passed (Liberty arcs within 4.4 ps of flat timing). The integration notes (doc/integration.rst) give eco-2's pins, clock figures at SS, TT and FF, port slack in both modes, power, scan, the fuse programmer's parity check, the revision field for software and every check skipped or waived. Release 1.1's hand-off came from `make views RUN=route-8` at commit `640f67a` (runs/release-1.1.rst, Hand-off).
+`make views RUN=route-9` wrote the hand-off folder of release 1.3 in the build folder (not kept in the repository): the routed database, the GDS, the LEF, Liberty models at SS, TT and FF, both netlists, the SPEF, the SDC of both modes as written and as read, the views check and the cell-list report of each of the 12 stages with their summary, 30 files (462 MB) with a manifest naming run route-9 and commit `50c7398`. Its views check passed (Liberty arcs within 4.1 ps of flat timing). The integration notes (doc/integration.rst) give route-9's pins, clock figures at SS, TT and FF, port and macro-input slack in both modes, power, scan and every check skipped or waived. Release 1.2's hand-off came from `make views RUN=eco-2` at its commit (runs/release-1.2.rst).
 
 ## Use
 
